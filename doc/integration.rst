@@ -1,0 +1,136 @@
+=============================
+Pechora-MME integration notes
+=============================
+
+Pechora-MME is delivered as one hard macro, ``pechora_mme``, with eight
+``pechora_tile`` blocks and nine memories inside. Every signal pin is on the
+north edge, where the macro abuts the staging buffer of the compute die. The
+die holds 1,024 copies, so the notes below apply to each copy alike.
+
+
+North-edge pin order
+====================
+
+The pin order is the project's own, and the abutting staging buffer is built
+to it. Pins run west to east in the groups below, each bus in ascending bit
+order. Weight bits of tile column j enter above tile column j, so they reach
+their weight buffer without crossing the strip. Activations and results sit
+at the centre, with the credits and ``err_framing`` beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - Group
+     - Pins, west to east
+     - Position
+   * - 1
+     - ``wgt_data[0]`` to ``wgt_data[63]``
+     - above tile column 0
+   * - 2
+     - ``wgt_data[64]`` to ``wgt_data[127]``
+     - above tile column 1
+   * - 3
+     - ``wgt_valid``, ``wgt_last``, ``wgt_credit``, ``act_credit``
+     - centre, west side
+   * - 4
+     - ``act_valid``, ``act_last``, ``act_data[0]`` to ``act_data[127]``
+     - centre
+   * - 5
+     - ``clk``, ``rst_n``
+     - centre line
+   * - 6
+     - ``res_data[0]`` to ``res_data[127]``, ``res_valid``, ``res_last``
+     - centre
+   * - 7
+     - ``res_credit``, ``err_framing``, ``scan_en``, ``scan_in[0]`` to
+       ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``
+     - centre, east side
+   * - 8
+     - ``wgt_data[128]`` to ``wgt_data[191]``
+     - above tile column 2
+   * - 9
+     - ``wgt_data[192]`` to ``wgt_data[255]``
+     - above tile column 3
+
+There are 559 signal pins. Exact pin positions and layers are in the LEF.
+
+
+Obligations of the partners
+===========================
+
+* The activation and weight senders and the result receiver take the same
+  ``rst_n`` as the macro, in the same cycle, and clear their credits with it.
+  Every stream restarts with the first beat of a pass.
+* A sender presents a beat only with a credit in hand, from the cycle after
+  the credit pulse. A beat without credit is dropped and raises
+  ``err_framing``.
+* The two input streams are independent. A sender must not hold one stream
+  back until the other has been accepted.
+* The result receiver grants at least 16 credits in total and takes every
+  beat it has credited, since there is no ready signal.
+* ``err_framing`` is sticky until the next reset and should be visible to
+  the die's error reporting.
+
+The credit and framing rules in full are in the Pechora-MME interface
+description.
+
+
+Clocks and resets
+=================
+
+The macro has one clock, ``clk``, at 909 ps in functional mode and 10 ns in
+scan shift with ``scan_en`` at 1. The Liberty models give the port timing
+against the ``clk`` pin with the macro's own insertion delay inside, so the
+die's tree balances to that pin.
+
+``rst_n`` is synchronous and active low. It must be low for at least 16
+cycles of a running ``clk``, and it is registered at the port with no logic in
+front, so it should come from the die's reset synchronizer in the ``clk``
+domain. The first credits appear 8 cycles after ``rst_n`` rises.
+
+
+Power
+=====
+
+Signals route on M1 to M7 inside the macro, and M8 and M9 carry VDD and VSS
+as straps over the whole block. The die's grid connects to the M9 straps, and
+no die signal can cross the macro. The macro's static IR figure is measured
+from feed points on those straps, and its limit is 3% per rail, shared as
+0.5% in the tiles and 2.5% in the top. The die's own drop to the straps comes on
+top of it. Each memory counts 3 mW in the IR analysis.
+
+Standard-cell power at idle, with 2 of 8 token rows filled and at full load
+comes from the power-ratio script on the idle, partial and workload bench
+runs at SS.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of the macro with its tiles and memory abstracts
+   * - LEF
+     - Outline, pins, obstructions and the M8 and M9 straps
+   * - Liberty, SS and FF
+     - Port timing model at each corner, each written in its own session,
+       from an SDC without a driving cell on ``clk``
+   * - Netlist
+     - Routed Verilog netlist
+   * - SPEF
+     - Extracted parasitics at each corner
+   * - SDC
+     - Constraints by mode (func and shift)
+
+All views are built by ``make views`` from the routed database.
+
+The memories are the kit's fake macros, which come with a typical-only timing
+view. Their timing is derated by 10%, and every figure that rests on it (the
+memory paths, hold at the memory pins, and the memory share of power and IR
+drop) is an estimate.
