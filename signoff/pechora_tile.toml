@@ -1,0 +1,31 @@
+include = "signoff/pechora_tile.limits.toml"
+design = "designs/pechora_tile.json"
+
+[files]
+synth = "build/flow/pechora_tile/results/asap7/pechora_tile/base/1_2_yosys.v"
+odb = "build/flow/pechora_tile/results/asap7/pechora_tile/base/6_final.odb"
+gds = "build/flow/pechora_tile/results/asap7/pechora_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pechora_tile.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pechora_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
