@@ -16,6 +16,8 @@ module pechora_mme_tb;
   localparam int IDLE_CYCLES = 1500;
   localparam int RETURN_SLOTS = 256;
   localparam int UNLIMITED_WINDOW = 128;
+  localparam int FLOOD_CREDITS = 4096 + 64;     // result credits granted ahead in the idle run
+  localparam int NEVER = 1000000;
 
   // CLOCK
   real period_ns = 0.909;
@@ -673,6 +675,17 @@ module pechora_mme_tb;
     print_summary("idle");
     note($sformatf("FIGURE window_start_ns %.3f", window_start));
     note($sformatf("FIGURE window_end_ns %.3f", $realtime));
+
+    // CREDITS FAR AHEAD
+    // The receiver grants more credits than a 12-bit count holds and never returns any. A count that
+    // wraps keeps 64 of them, so the masks case after them stalls in its fifth pass.
+    run_limit = total_cycles + FLOOD_CREDITS + 200;
+    return_delay = NEVER;
+    grant_budget = FLOOD_CREDITS - granted;
+    wait (failed || granted == FLOOD_CREDITS);
+    load_case("masks");
+    finish_case(case_error);
+    print_summary("idle");
   endtask
 
   task automatic test_misframe();

@@ -385,14 +385,278 @@ def special_zero_codes(rng):
     return zeros
 
 
+class TileGridPass(DiagonalPass):
+    """Same 4 x 4 grid of entries in every tile, so each tile's promotion and adder see every pattern.
+
+    Local token t stands for tokens t and t + 4, local column m for columns m, m + 4, m + 8 and m + 12.
+    A group sum is 256 w0 + w1 + w2 / 16 + w3 / 64 in the entry's own weights.
+    """
+
+    PATTERN = (256, 1, Fraction(1, 16), Fraction(1, 64))
+
+    def local_scales(self, group, token_scales, column_scales):
+        for t in range(4):
+            self.token_scales[group][t] = token_scales[t]
+            self.token_scales[group][t + 4] = token_scales[t]
+        for m in range(4):
+            for j in range(pm.TILE_COLUMNS):
+                self.column_scales[group][4 * j + m] = column_scales[m]
+
+    def local_entry(self, token, column, per_group, expected=None):
+        for r in range(pm.TILE_ROWS):
+            for j in range(pm.TILE_COLUMNS):
+                self.entry(4 * r + token, 4 * j + column, per_group, expected)
+
+
+# group sums of a TileGridPass entry
+def plain(value):
+    return (0, value, 0, 0)
+
+
+def negative(weights):
+    return tuple(-value for value in weights)
+
+
+ALL_ONES = (256, 0, Fraction(-1, 16), 0)            # 2^16 - 2^-8, 24 ones
+ROUNDS_UP = (256, 0, 0, Fraction(-1, 8))            # 2^16 - 2^-9, a tie that carries into 2^16
+HALF_ULP = (0, 0, 0, Fraction(1, 8))                # 2^-9, half an ulp of ALL_ONES
+QUARTER_ULP = (0, 0, 0, Fraction(1, 16))
+THREE_QUARTER_ULP = (0, 0, 0, Fraction(3, 16))
+SMALLEST = (0, 0, 0, Fraction(1, 64))               # 2^-12
+
+
+def special_tile_overflow(rng):
+    grid = TileGridPass(rng, 3, 0xFF)
+    for g in range(3):
+        grid.local_scales(g, [254, 254, 239 if g < 2 else 254, 255 if g == 0 else 254],
+                          [127, 127, 127, 255 if g == 2 else 127])
+
+    # row 0: 1.5 * 2^127 twice reaches exactly 255, then infinities against each other
+    grid.local_entry(0, 0, [plain(Fraction(3, 2)), plain(Fraction(3, 2)), plain(Fraction(-7, 4))], 0x7F80)
+    grid.local_entry(0, 1, [plain(Fraction(-3, 2)), plain(Fraction(-3, 2)), plain(Fraction(7, 4))], 0xFF80)
+    grid.local_entry(0, 2, [plain(2), plain(2), plain(-2)], 0x7FC0)
+    grid.local_entry(0, 3, [plain(-2), plain(-2), plain(-2)], 0x7FC0)
+
+    # row 1: a finite accumulator meets an infinite group value
+    grid.local_entry(1, 0, [plain(Fraction(7, 4)), plain(-2), plain(Fraction(7, 4))], 0xFF80)
+    grid.local_entry(1, 1, [plain(Fraction(-7, 4)), plain(2), plain(Fraction(-7, 4))], 0x7F80)
+    grid.local_entry(1, 2, [plain(-2), plain(Fraction(-7, 4)), plain(2)], 0x7FC0)
+    grid.local_entry(1, 3, [plain(2), plain(Fraction(7, 4)), plain(1)], 0x7FC0)
+
+    # row 2: the largest finite value plus part of an ulp, scaled by 2^112
+    grid.local_entry(2, 0, [ALL_ONES, HALF_ULP, None], 0x7F80)
+    grid.local_entry(2, 1, [negative(ALL_ONES), negative(THREE_QUARTER_ULP), plain(Fraction(7, 4))], 0xFF80)
+    grid.local_entry(2, 2, [ALL_ONES, QUARTER_ULP, plain(Fraction(-7, 4))])
+    grid.local_entry(2, 3, [ALL_ONES, negative(ALL_ONES), None], 0x7FC0)
+
+    # row 3: NaN from the token scale in group 0, infinities after it
+    grid.local_entry(3, 0, [None, plain(2), plain(-2)], 0x7FC0)
+    grid.local_entry(3, 1, [None, plain(-2), plain(2)], 0x7FC0)
+    grid.local_entry(3, 2, [None, plain(1), plain(1)], 0x7FC0)
+    grid.local_entry(3, 3, [None, None, None], 0x7FC0)
+    return grid
+
+
+def special_tile_underflow(rng):
+    grid = TileGridPass(rng, 2, 0xFF)
+    for g in range(2):
+        grid.local_scales(g, [1, 0, 254, 254], [127, 127, 112, 111])
+
+    # row 0: shifts of -126, -126, -141 and -142
+    grid.local_entry(0, 0, [plain(3), plain(Fraction(-5, 2))], 0x0000)
+    grid.local_entry(0, 1, [plain(-3), plain(Fraction(5, 2))], 0x8000)
+    grid.local_entry(0, 2, [ALL_ONES, negative(ROUNDS_UP)], 0x8000)
+    grid.local_entry(0, 3, [ROUNDS_UP, negative(ALL_ONES)], 0x0080)
+
+    # row 1: shifts of -127, -127, -142 and -143
+    grid.local_entry(1, 0, [plain(3), plain(Fraction(-5, 2))], 0x0000)
+    grid.local_entry(1, 1, [plain(Fraction(-3, 2)), plain(3)], 0x00C0)
+    grid.local_entry(1, 2, [negative(ROUNDS_UP), ALL_ONES], 0x8080)
+    grid.local_entry(1, 3, [ROUNDS_UP, negative(ROUNDS_UP)], 0x0000)
+
+    # rows 2 and 3: shifts of 127, 127, 112 and 111
+    grid.local_entry(2, 0, [plain(Fraction(7, 4)), None], 0x7F60)
+    grid.local_entry(2, 1, [plain(-4), plain(-1)], 0xFF80)
+    grid.local_entry(2, 2, [negative(ROUNDS_UP), plain(-1)], 0xFF80)
+    grid.local_entry(2, 3, [ROUNDS_UP, ROUNDS_UP], 0x7F80)
+    grid.local_entry(3, 0, [plain(Fraction(3, 2)), plain(2)], 0x7F80)
+    grid.local_entry(3, 1, [plain(Fraction(-3, 2)), plain(-2)], 0xFF80)
+    grid.local_entry(3, 2, [negative(ALL_ONES), ALL_ONES], 0x0000)
+    grid.local_entry(3, 3, [negative(ROUNDS_UP), negative(ROUNDS_UP)], 0xFF80)
+    return grid
+
+
+def special_tile_exponents(rng):
+    grid = TileGridPass(rng, 3, 0xFF)
+    for g in range(3):
+        grid.local_scales(g, [1, 1, 17, 64], [127, 127, 127, 191])
+    big = (192, 0, 0, 0)                            # 1.5 * 2^15
+    less = (160, 0, 0, 0)                           # 1.25 * 2^15
+
+    # Both group values share one biased exponent from 1 to 128, the last group adds +0
+    grid.local_entry(0, 0, [plain(Fraction(3, 2)), plain(Fraction(5, 4)), None], 0x0130)
+    grid.local_entry(0, 1, [plain(3), plain(-2), None], 0x0080)
+    grid.local_entry(0, 2, [plain(-3), plain(Fraction(5, 2)), None], 0x0000)
+    grid.local_entry(0, 3, [plain(Fraction(3, 2)), plain(Fraction(-5, 4)), None])
+    grid.local_entry(1, 0, [plain(12), plain(10), None])
+    grid.local_entry(1, 1, [plain(192), plain(160), None])
+    grid.local_entry(1, 2, [big, negative(less), None])
+    grid.local_entry(1, 3, [plain(Fraction(3, 4)), plain(Fraction(5, 8)), None])
+    grid.local_entry(2, 0, [big, less, None])
+    grid.local_entry(2, 1, [negative(big), less, None])
+    grid.local_entry(2, 2, [plain(Fraction(3, 4)), plain(Fraction(5, 8)), None])
+    grid.local_entry(2, 3, [big, negative(less), None])
+    grid.local_entry(3, 0, [plain(Fraction(3, 2)), plain(Fraction(5, 4)), None])
+    grid.local_entry(3, 1, [plain(Fraction(-3, 2)), plain(Fraction(5, 4)), None])
+    grid.local_entry(3, 2, [plain(Fraction(3, 2)), plain(Fraction(-3, 2)), None], 0x0000)
+    grid.local_entry(3, 3, [plain(Fraction(3, 2)), plain(Fraction(5, 4)), None], 0x40B0)
+    return grid
+
+
+def special_tile_scales(rng):
+    grid = TileGridPass(rng, 1, 0xFF)
+    grid.local_scales(0, [127, 0, 254, 1], [254, 0, 255, 127])
+
+    grid.local_entry(0, 0, [plain(1)], 0x7F00)
+    grid.local_entry(0, 1, [plain(3)], 0x00C0)
+    grid.local_entry(0, 2, [None], 0x7FC0)
+    grid.local_entry(0, 3, [ALL_ONES], 0x4780)
+    grid.local_entry(1, 0, [plain(Fraction(-3, 2))], 0xBFC0)
+    grid.local_entry(1, 1, [(256, 0, 0, 0)], 0x0000)
+    grid.local_entry(1, 2, [plain(1)], 0x7FC0)
+    grid.local_entry(1, 3, [plain(-3)], 0x80C0)
+    grid.local_entry(2, 0, [negative(SMALLEST)], 0xFF80)
+    grid.local_entry(2, 1, [plain(1)], 0x3F80)
+    grid.local_entry(2, 2, [plain(-1)], 0x7FC0)
+    grid.local_entry(2, 3, [plain(Fraction(-3, 2))], 0xFF40)
+    grid.local_entry(3, 0, [plain(1)], 0x4000)
+    grid.local_entry(3, 1, [negative(ALL_ONES)], 0x0000)
+    grid.local_entry(3, 2, [None], 0x7FC0)
+    grid.local_entry(3, 3, [plain(1)], 0x0080)
+    return grid
+
+
+# PER-TILE EVENTS
+# The model's events do not say which tile saw them, and the tiles' adders are separate instances.
+PROMOTE_TILE_EVENTS = ["scale_nan", "scale_0", "scale_254", "flush_at_0", "flush_carry_into_0", "flush_below_0",
+                       "flush_negative", "carry_into_1", "exponent_1", "exponent_254", "overflow_at_255", "overflow_carry",
+                       "overflow_above_255", "overflow_negative"]
+ADD_TILE_EVENTS = ["overflow_at_255", "overflow_carry", "inf_acc_finite_same", "inf_acc_finite_opposite",
+                   "inf_value_finite_same", "inf_value_finite_opposite", "inf_inf_same", "inf_inf_opposite",
+                   "nan_acc_inf", "inf_acc_nan", "flush_positive", "flush_negative", "flush_below_0",
+                   "negative_zero_acc_positive_zero"]
+ADD_TILE_EVENTS += ["%s_exponent_%d" % (side, 1 << k) for side in ("larger", "smaller") for k in range(8)]
+
+
+def promote_events(total, nan, token_scale, column_scale):
+    events = set()
+    for scale in (token_scale, column_scale):
+        if scale in (0, 254) and total and not nan:
+            events.add("scale_%d" % scale)
+    if token_scale == 255 or column_scale == 255:
+        return events | {"scale_nan"}
+    if nan or total == 0:
+        return events
+    _, exponent = pm.round_significand(abs(total), -18)
+    carry = exponent != abs(total).bit_length() - 1 - 18
+    biased = exponent + 127 + (token_scale - 127) + (column_scale - 127)
+    before = biased - carry
+    if biased <= 0:
+        if biased < 0:
+            events.add("flush_below_0")
+        else:
+            events.add("flush_carry_into_0" if carry else "flush_at_0")
+        if total < 0:
+            events.add("flush_negative")
+    elif biased >= 255:
+        if carry and before == 254:
+            events.add("overflow_carry")
+        else:
+            events.add("overflow_at_255" if biased == 255 else "overflow_above_255")
+        if total < 0:
+            events.add("overflow_negative")
+    elif biased == 1:
+        events.add("carry_into_1" if carry else "exponent_1")
+    elif biased == 254 and not carry:
+        events.add("exponent_254")
+    return events
+
+
+def exponent_events(acc, value):
+    """Biased exponents of the larger and smaller operand where the smaller one still counts."""
+    if not (pm.fp32_is_zero(acc) or pm.fp32_is_zero(value)) and (pm.fp32_is_nan(acc) or pm.fp32_is_nan(value)
+                                                               or pm.fp32_is_inf(acc) or pm.fp32_is_inf(value)):
+        return set()
+    larger, smaller = sorted((acc & 0x7FFFFFFF, value & 0x7FFFFFFF), reverse=True)
+    events = {"larger_exponent_%d" % (larger >> 23)}
+    if smaller and (larger >> 23) - (smaller >> 23) <= 24:
+        events.add("smaller_exponent_%d" % (smaller >> 23))
+    return events
+
+
+def add_events(acc, value, result):
+    if acc == pm.FP32_SIGN and value == 0:
+        return {"negative_zero_acc_positive_zero"}
+    if pm.fp32_is_nan(acc) and pm.fp32_is_inf(value):
+        return {"nan_acc_inf"}
+    if pm.fp32_is_inf(acc) and pm.fp32_is_nan(value):
+        return {"inf_acc_nan"}
+    if pm.fp32_is_nan(acc) or pm.fp32_is_nan(value) or pm.fp32_is_zero(acc) or pm.fp32_is_zero(value):
+        return set()
+    same = (acc ^ value) & pm.FP32_SIGN == 0
+    side = "same" if same else "opposite"
+    if pm.fp32_is_inf(acc) and pm.fp32_is_inf(value):
+        return {"inf_inf_" + side}
+    if pm.fp32_is_inf(acc):
+        return {"inf_acc_finite_" + side}
+    if pm.fp32_is_inf(value):
+        return {"inf_value_finite_" + side}
+    exact = pm.fp32_value(acc) + pm.fp32_value(value)
+    if exact == 0:
+        return set()
+    biased = pm.floor_log2(abs(exact)) + 127
+    if pm.fp32_is_inf(result):
+        return {"overflow_at_255" if biased == 255 else "overflow_carry" if biased == 254 else "overflow_above"}
+    if pm.fp32_is_zero(result):
+        return {"flush_positive" if exact > 0 else "flush_negative"} | ({"flush_below_0"} if biased < 0 else set())
+    return set()
+
+
+def tile_events(passes):
+    """Promotion and accumulate events seen by each tile (r, j) over the well-framed passes."""
+    seen = {(r, j): set() for r in range(pm.TILE_ROWS) for j in range(pm.TILE_COLUMNS)}
+    for one in passes:
+        for t in range(pm.TOKENS):
+            if not one.mask >> t & 1:
+                continue
+            for c in range(pm.COLUMNS):
+                events = seen[(t // 4, c // 4)]
+                acc = 0
+                for g in range(one.groups):
+                    low = pm.GROUP_SIZE * g
+                    total, nan = pm.group_sum(one.tokens[t][low:low + pm.GROUP_SIZE],
+                                              one.columns[c][low:low + pm.GROUP_SIZE])
+                    token_scale = one.token_scales[g][t]
+                    column_scale = one.column_scales[g][c]
+                    events |= {"promote_" + e for e in promote_events(total, nan, token_scale, column_scale)}
+                    value = pm.promote(total, nan, token_scale, column_scale)
+                    result = pm.fp32_add(acc, value)
+                    events |= {"add_" + e for e in exponent_events(acc, value)}
+                    if g:
+                        events |= {"add_" + e for e in add_events(acc, value, result)}
+                    acc = result
+    return seen
+
+
 # CASES
 class Case:
-    def __init__(self, passes=None, streams=None, err=0, errors=None, events=()):
+    def __init__(self, passes=None, streams=None, err=0, errors=None, events=(), tile_events=()):
         self.passes = passes or []
         self.act, self.wgt = streams if streams else join(self.passes)
         self.err = err
         self.errors = errors or []
         self.events = events
+        self.tile_events = tile_events
 
 
 def case_workload():
@@ -408,13 +672,15 @@ def case_partial():
 def case_special():
     rng = random.Random(1003)
     passes = [special_operands(rng), special_accumulation(rng), special_largest(rng), special_masked(rng),
-              special_zero_codes(rng)]
+              special_zero_codes(rng), special_tile_overflow(rng), special_tile_underflow(rng),
+              special_tile_scales(rng), special_tile_exponents(rng)]
     events = ["operand_nan", "nan_times_zero", "scale_nan", "subnormal_flushed", "max_product", "sum_cancel",
               "promote_tie_even", "promote_tie_up", "promote_carry", "promote_flush", "promote_overflow",
               "first_group_negzero", "acc_nan", "acc_inf_minus_inf", "acc_inf_plus_finite", "acc_overflow",
               "acc_flush", "acc_cancel", "acc_tie_even", "acc_tie_up", "acc_negzero_negzero",
               "drain_tie", "drain_overflow", "drain_nan", "drain_negzero", "masked_lane"]
-    return Case(passes, events=events)
+    per_tile = ["promote_" + e for e in PROMOTE_TILE_EVENTS] + ["add_" + e for e in ADD_TILE_EVENTS]
+    return Case(passes, events=events, tile_events=per_tile)
 
 
 def case_groups():
@@ -563,6 +829,11 @@ def check_case(name, case, run, coverage):
     for event in case.events:
         if not coverage.get(event):
             problems.append("event %s never seen" % event)
+    if case.tile_events:
+        for tile, seen in sorted(tile_events(case.passes).items()):
+            for event in case.tile_events:
+                if event not in seen:
+                    problems.append("tile %d,%d never sees %s" % (tile + (event,)))
     if problems:
         raise AssertionError("case %s: %s" % (name, "; ".join(problems)))
 
@@ -600,6 +871,7 @@ def generate(out_dir, verbose):
 
 
 FILES = ("act.hex", "wgt.hex", "res.hex", "meta.hex")
+OTHER_FOLDERS = ("tile", "__pycache__")             # tile bench cases come from generate_tile.py
 
 
 def check(case_dir):
@@ -616,7 +888,7 @@ def check(case_dir):
                     differences.append("differs " + committed)
         for entry in sorted(os.listdir(case_dir)):
             path = os.path.join(case_dir, entry)
-            if os.path.isdir(path) and entry not in CASES and entry != "__pycache__":
+            if os.path.isdir(path) and entry not in CASES and entry not in OTHER_FOLDERS:
                 differences.append("not generated " + path)
     for line in differences:
         print("check: " + line)
