@@ -275,6 +275,9 @@ Result stream
   beat it has credited.
 * The receiver must grant at least 16 credits in total. With fewer, the
   engine waits forever before the last group.
+* The engine counts at most 4,095 unused result credits. Pulses beyond that
+  are lost, so a receiver must never hold more than 4,095 grants ahead of
+  the beats it has received.
 
 
 Result order

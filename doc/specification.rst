@@ -590,13 +590,19 @@ compares every result beat and the final ``err_framing``. The runs are:
      - Four K = 1024 passes back to back, all rows filled, expert-shaped data,
        source and sink never throttling. Measures the throughput.
    * - ``+test=idle``
-     - Reset, then a long idle stretch. Exactly 128 credits per stream, no
-       result, no error.
+     - Reset, then a long idle stretch with exactly 128 credits per stream,
+       no result and no error (the power window). After the window the
+       receiver grants 4,160 result credits ahead and the masks case runs,
+       which takes the result-credit counter to its ceiling of 4,095.
    * - ``+test=partial``
      - Four K = 1024 passes with mask 0x03 (2 of 8 rows).
    * - ``+test=special``
      - NaN operands, scale 255, scales 0 and 254, +inf plus -inf, E4M3
-       subnormal and zero codes, 448, exact cancellation, -0.
+       subnormal and zero codes, 448, exact cancellation, -0. The last four
+       passes put one grid of events into all eight tiles: accumulate
+       overflow to exponent 255 with and without a rounding carry,
+       infinities of both signs, NaN plus infinity, flush to +0 and -0, and
+       promotion at exponents 0, 1, 254 and 255.
    * - ``+test=groups``
      - A G = 256 pass, single-group passes after longer ones, scales that
        differ every group, and G = 2 with token scales 127 then 128 and all
