@@ -464,6 +464,6 @@ north long edge.
      - 2, 2
      - Scan chains, outputs tied low until stitched.
 
-TILE_RESULT_LATENCY is 15, in ``pechora_pkg``. The first beat of a pass is the
+TILE_RESULT_LATENCY is 13, in ``pechora_pkg``. The first beat of a pass is the
 one with ``op_pass_first``, ``op_group_first`` and ``op_valid`` all high, and
 the activation registers of disabled rows load zero on it.

@@ -192,7 +192,7 @@ entry carries its own summed scale exponent and flags down the promotion pipe.
 
 The tile raises ``res_valid`` for entry i of a pass's last group
 TILE_RESULT_LATENCY + i cycles after the group-last beat is at its input ports
-(TILE_RESULT_LATENCY = 15 in ``pechora_pkg``). Entry i is local token i / COLS
+(TILE_RESULT_LATENCY = 13 in ``pechora_pkg``). Entry i is local token i / COLS
 and local column i % COLS.
 
 Empty rows and gating
@@ -622,6 +622,33 @@ compares every result beat and the final ``err_framing``. The runs are:
    * - ``+test=random +seed=1`` and ``+seed=2``
      - Twelve passes of random G (1 to 6), random masks, mixed data, random
        throttling.
+
+A second bench drives one tile at its own ports from per-cycle vectors of
+the same model (``tests/cases/tile/``). Its runs check the exact
+``res_valid`` cycles and every result of an enabled row in FP32:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``+test=tile_data``
+     - Expert-shaped passes of G from 1 to 8, every row mask, single-group
+       passes at the minimum 16-cycle handoff spacing with scales changing
+       every group.
+   * - ``+test=tile_special``
+     - NaN in every token and column, scale 255, flush and overflow at the
+       exponent boundaries, infinities, ties decided by the sticky bit,
+       cancellation and the -0 cases.
+   * - ``+test=tile_bitwalk``
+     - Single-group passes whose products share one exponent sum, swept over
+       its range, so that every bit of each 44-bit partial sum reaches the
+       FP32 result.
+   * - ``+test=tile_reset``
+     - Nineteen resets in mid-pass, during promotion and while idle, each
+       followed by a whole checked pass. ``res_valid`` is 0 from the second
+       cycle after ``rst_n`` is first low at the tile.
 
 The bench runs are two-state (Verilator). A separate short four-state run
 (Icarus) checks that no control output is unknown after reset, and a scan

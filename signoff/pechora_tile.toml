@@ -29,3 +29,9 @@ model = ["models/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
+
+[[extra_bench]]
+top = "pechora_tile_tb"
+files = ["tb/pechora_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=tile_data", "+test=tile_special", "+test=tile_bitwalk", "+test=tile_reset"]
