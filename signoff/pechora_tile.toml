@@ -16,6 +16,25 @@ name = "shift"
 sdc = ["constraints/pechora_tile.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The tile's ports face feeder and drain registers in the top's strip: inputs
+# arrive at 40% of the period after the mean register clock and outputs are
+# required 40% before the next edge, which leaves each top path 20% for wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.020, 0.360]
+output_ns = [0.0, 0.545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,7 @@
+# SCAN ENABLE TREE
+# repair_design leaves nets alone that case analysis holds constant, and the
+# SDC holds scan_en in every mode. Its net would then drive every scan flop's
+# and clock gate's SE pin unbuffered. The case analysis is lifted for this
+# session only, so that repair_design buffers the net to the slew,
+# capacitance and fanout limits. Later stages read the SDC again.
+unset_case_analysis [get_ports scan_en]
