@@ -1,0 +1,94 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Slack is at SS (0.63 V,
+100 C) with 5% OCV and the specification's 27 ps setup and 8 ps hold
+uncertainty. Placement slack uses ideal clocks. Figures that rest on the fake
+memories' typical-only view are estimates. Each run names the commit of the
+sources it read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 8 6 8 8 8 8 10 8
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - t1
+     - tile
+     - synthesis, SLVT allowed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,755
+     - 5,074
+     - `tile_synthesis`_
+   * - t2
+     - tile
+     - synthesis, no SLVT
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 42,755
+     - 5,066
+     - `tile_synthesis`_
+   * - t3
+     - tile
+     - placement at 51%
+     - +57.7
+     - 0
+     - +21.8
+     - 0.104 (GPL)
+     - n/a
+     - 42,343
+     - 5,363
+     - `tile_placement`_
+   * - t4
+     - tile
+     - clock tree
+     - +4.6
+     - 0
+     - +10.1
+     - n/a
+     - n/a
+     - 43,994
+     - 5,781
+     - `tile_placement`_
+   * - t5
+     - tile
+     - clock tree, M5 clock RC
+     - +1.5
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 43,965
+     - 5,778
+     - `tile_placement`_
+   * - t6
+     - tile
+     - clock tree, 25 ps margin
+     - +29.2
+     - 0
+     - +10.0 (FF)
+     - n/a
+     - n/a
+     - 43,965
+     - 5,778
+     - `tile_placement`_
+
+.. _tile_synthesis: tile_synthesis.rst
+.. _tile_placement: tile_placement.rst
