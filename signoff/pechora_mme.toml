@@ -1,6 +1,9 @@
 include = "signoff/pechora_mme.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "build/flow/pechora_tile/views"
+
 [files]
 synth = "build/flow/pechora_mme/results/asap7/pechora_mme/base/1_2_yosys.v"
 odb = "build/flow/pechora_mme/results/asap7/pechora_mme/base/6_final.odb"
@@ -26,9 +29,9 @@ model = ["models/fakeram_256x64.v"]
 
 [[macro]]
 name = "pechora_tile"
-lef = "build/flow/pechora_tile/views/pechora_tile.lef"
+lef = "$tile_views/pechora_tile.lef"
 gds = "build/flow/pechora_tile/results/asap7/pechora_tile/base/6_final.gds"
-lib = { slow = "build/flow/pechora_tile/views/pechora_tile_ss.lib", fast = "build/flow/pechora_tile/views/pechora_tile_ff.lib" }
+lib = { slow = "$tile_views/pechora_tile_ss.lib", fast = "$tile_views/pechora_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,61 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+JOBS ?= 8
+
+.PHONY: all check placed-views ci-flow model-check cases-check lock bench-tile bench-top early-tile early-top \
+        signoff signoff-tile signoff-top views clean
+
+all: views
+
+-include flow/tile.mk
+-include flow/top.mk
+
+# CHECKS RUN BY CI
+check: lock model-check cases-check bench-top bench-tile ci-flow early-tile early-top
+
+lock:
+	signoff lock
+
+model-check:
+	python3 -m unittest discover -s model -v
+
+cases-check:
+	python3 tests/cases/generate.py --check
+
+bench-top:
+	signoff run signoff/pechora_mme.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_pechora_mme
+
+bench-tile:
+	signoff run signoff/pechora_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_pechora_tile
+
+ci-flow: tile-place
+	openroad -exit -no_init scripts/check_floorplan.tcl
+
+early-tile: tile-place
+	signoff run signoff/pechora_tile.toml --early $(TILE_PLACED_ODB) -j $(JOBS) --out build/signoff/early_pechora_tile
+
+# CI places the tile only, so the top is synthesized and checked against views
+# of the placed tile.
+PLACED_VIEWS := build/flow/pechora_tile/views_placed
+PLACED_VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_views.tcl \
+                  TILE_VIEW_SOURCE=$(CURDIR)/$(TILE_PLACED_ODB) TILE_VIEWS_DIR=$(CURDIR)/$(PLACED_VIEWS)
+
+placed-views: tile-place
+	$(PLACED_VIEW_RUN) TILE_VIEW_CORNER=slow RUN_LOG_NAME_STEM=ci_views_ss
+	$(PLACED_VIEW_RUN) TILE_VIEW_CORNER=fast RUN_LOG_NAME_STEM=ci_views_ff
+
+early-top: placed-views
+	$(MAKE) top-synth TOP_TILE_VIEWS=$(CURDIR)/$(PLACED_VIEWS)
+	signoff run signoff/pechora_mme.toml --early $(TOP_SYNTH_NETLIST) -D tile_views=$(PLACED_VIEWS) -j $(JOBS) --out build/signoff/early_pechora_mme
+
+# SIGN-OFF
+signoff: signoff-tile signoff-top
+
+signoff-tile:
+	signoff run signoff/pechora_tile.toml -j $(JOBS)
+
+signoff-top: signoff-tile
+	signoff run signoff/pechora_mme.toml -j $(JOBS)
+
+clean:
+	rm -rf build/flow build/signoff
