@@ -9,6 +9,7 @@ all: views
 
 -include flow/tile.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # CHECKS RUN BY CI
 check: lock model-check cases-check bench-top bench-tile ci-flow early-tile early-top

@@ -289,6 +289,74 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops without scan"
 
+# SCAN CHAINS
+# Each chain is traced back from its scan_out port through buffers and
+# inverters to a scan flop's QN, then from that flop's SI, until the net of
+# its scan_in port. Every scan flop must lie on exactly one chain.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set chain_count 0
+set chained [dict create]
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_out*" [$bterm getName]]} {
+    lappend scan_ports [$bterm getName]
+  }
+}
+foreach port $scan_ports {
+  regexp {\[([0-9]+)\]} $port -> index
+  set net [[$block findBTerm $port] getNet]
+  set length 0
+  set inversions 0
+  set fault ""
+  while {$fault eq ""} {
+    if {[$block findBTerm "scan_in\[$index\]"] ne "NULL" &&
+        [[$block findBTerm "scan_in\[$index\]"] getNet] eq $net} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      set fault "net [$net getName] has no driver"
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      if {[dict exists $chained [$inst getName]]} {
+        set fault "[$inst getName] is on a chain twice"
+        break
+      }
+      dict set chained [$inst getName] $index
+      incr length
+      incr inversions
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
+      if {[string match INV* $master_name]} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      set fault "[$inst getName] ($master_name) on the chain"
+    }
+    if {$fault eq "" && $net eq "NULL"} {
+      set fault "an open input on the chain"
+    }
+  }
+  set parity [expr {$inversions % 2 ? "inverting" : "non-inverting"}]
+  verdict [expr {$fault eq "" && $length > 0}] \
+    "chain $index: $length flops, $parity from scan_in\[$index\] to $port[expr {$fault eq "" ? "" : ", $fault"}]"
+  incr chain_count
+}
+verdict [expr {$chain_count > 0 && [dict size $chained] == $scan_flops}] \
+  "$chain_count scan chains hold [dict size $chained] of $scan_flops scan flops"
+
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
   exit 1
