@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 JOBS ?= 8
 
-.PHONY: all check placed-views ci-flow model-check cases-check lock bench-tile bench-top early-tile early-top \
+.PHONY: all check placed-views ci-flow ci-checks model-check cases-check lock bench-tile bench-top early-tile early-top \
         signoff signoff-tile signoff-top views clean
 
 all: views
@@ -12,7 +12,7 @@ all: views
 -include flow/checks.mk
 
 # CHECKS RUN BY CI
-check: lock model-check cases-check bench-top bench-tile ci-flow early-tile early-top
+check: lock model-check cases-check bench-top bench-tile ci-flow ci-checks early-tile early-top
 
 lock:
 	signoff lock
@@ -22,15 +22,22 @@ model-check:
 
 cases-check:
 	python3 tests/cases/generate.py --check
+	python3 tests/cases/generate_tile.py --check
 
 bench-top:
-	signoff run signoff/pechora_mme.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_pechora_mme
+	signoff run signoff/pechora_mme.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_pechora_mme
 
 bench-tile:
-	signoff run signoff/pechora_tile.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci_pechora_tile
+	signoff run signoff/pechora_tile.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci_pechora_tile
 
 ci-flow: tile-place
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Gating and Vt mix of the placed tile, and the four-state reset check
+ci-checks: tile-place
+	CHECK_FILE=$(TILE_PLACED_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/gated_flops.tcl
+	CHECK_FILE=$(TILE_PLACED_ODB) openroad -exit -no_init -no_splash -threads 1 scripts/slvt_share.tcl
+	scripts/reset_xcheck
 
 early-tile: tile-place
 	signoff run signoff/pechora_tile.toml --early $(TILE_PLACED_ODB) -j $(JOBS) --out build/signoff/early_pechora_tile
