@@ -50,6 +50,7 @@ PLACED_VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_views.tcl
 
 placed-views: tile-place
 	$(PLACED_VIEW_RUN) TILE_VIEW_CORNER=slow RUN_LOG_NAME_STEM=ci_views_ss
+	$(PLACED_VIEW_RUN) TILE_VIEW_CORNER=typical RUN_LOG_NAME_STEM=ci_views_tt
 	$(PLACED_VIEW_RUN) TILE_VIEW_CORNER=fast RUN_LOG_NAME_STEM=ci_views_ff
 
 early-top: placed-views

@@ -2,13 +2,14 @@
 # placement estimates of the wires and ideal clocks, so they serve the early
 # check of the top's constraints and never its timing sign-off.
 set corner $::env(TILE_VIEW_CORNER)
-set suffix [dict get {slow ss fast ff} $corner]
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set libraries [dict get {slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES} $corner]
 set views $::env(TILE_VIEWS_DIR)
 file mkdir $views
 
 # LIBRARIES AND DATABASE
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+foreach lib $::env($libraries) {
   read_liberty $lib
 }
 read_db $::env(TILE_VIEW_SOURCE)

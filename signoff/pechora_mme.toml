@@ -19,6 +19,45 @@ name = "shift"
 sdc = ["constraints/pechora_mme.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# The reset takes the stream inputs' budget and the error flag the credit
+# outputs'. Scan ports keep the stream ports' budgets in func, and in shift
+# every port keeps its func budget against the 10 ns clock.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "err_framing"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.410]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
@@ -31,7 +70,7 @@ model = ["models/fakeram_256x64.v"]
 name = "pechora_tile"
 lef = "$tile_views/pechora_tile.lef"
 gds = "build/flow/pechora_tile/results/asap7/pechora_tile/base/6_final.gds"
-lib = { slow = "$tile_views/pechora_tile_ss.lib", fast = "$tile_views/pechora_tile_ff.lib" }
+lib = { slow = "$tile_views/pechora_tile_ss.lib", typical = "$tile_views/pechora_tile_tt.lib", fast = "$tile_views/pechora_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

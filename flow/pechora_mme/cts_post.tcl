@@ -1,0 +1,173 @@
+source [file join [file dirname [info script]] tile_insertion.tcl]
+set block [ord::get_db_block]
+
+proc ::top::centre {box} {
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A clock net is ungated when the way back to the clk port passes no clock gate.
+proc ::top::ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set instance [$driver getInst]
+    if {[string match ICG* [[$instance getMaster] getName]]} { return 0 }
+    set input ""
+    foreach iterm [$instance getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return 0 }
+    set net $input
+  }
+  return 0
+}
+
+# UNGATED TREE
+# Every net of the built tree that carries the free-running clock: its driver's place and arrival, and
+# whether it feeds clock gates or registers directly.
+set ::top::tree {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![::top::ungated $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[string match {DFF*} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+    if {[string match {ICG*} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+  }
+  set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  lappend ::top::tree [list $net {*}[::top::centre [[$driver getInst] getBBox]] $leaf \
+    [get_property $driver_pin arrival_max_rise]]
+}
+if {![llength $::top::tree]} { error "cts: found no net of the built clock tree" }
+
+# REGISTER ARRIVAL
+# Mean clock arrival at the strip's registers, late at SS and early at FF.
+estimate_parasitics -placement
+set late 0.0
+set early 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match DFF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  incr count
+}
+if {$count == 0} { error "cts: no register clock pins found" }
+set ::top::register_late [expr {$late / $count}]
+set ::top::register_early [expr {$early / $count}]
+puts [format "cts: %d registers, mean clock arrival %.1f ps late at SS, %.1f ps early at FF" \
+  $count $::top::register_late $::top::register_early]
+
+# ALIGNMENT
+# A macro's flops see its clock pin's arrival plus its own insertion delay, and should see the registers' mean.
+# A macro that lands late moves to the tree net whose arrival fits best, one that lands early gets buffers in
+# front of its clock pin, until both corners are within the tolerance or no step is left.
+set ::top::tolerance 15.0
+set ::top::delay_cell BUFx2_ASAP7_75t_R
+set ::top::delay_count 0
+
+proc ::top::offsets {pin_name late early} {
+  set pin [get_pins $pin_name]
+  return [list [expr {[get_property $pin arrival_max_rise] + $late - $::top::register_late}] \
+               [expr {[get_property $pin arrival_min_rise] + $early - $::top::register_early}]]
+}
+
+proc ::top::align {iterm late early} {
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [::top::offsets $pin_name $late $early] slow fast
+  set report [format "cts: %-50s %+6.1f ps at SS, %+6.1f ps at FF" $pin_name $slow $fast]
+
+  if {$slow > $::top::tolerance} {
+    set target [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $slow}]
+    lassign [::top::centre [$iterm getBBox]] x y
+    set best ""
+    foreach entry $::top::tree {
+      lassign $entry net net_x net_y leaf arrival
+      set cost [expr {abs($arrival - $target) + 0.2 * (abs($net_x - $x) + abs($net_y - $y))}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    estimate_parasitics -placement
+    lassign [::top::offsets $pin_name $late $early] slow fast
+    append report [format ", moved to %s: %+6.1f, %+6.1f" [$best getName] $slow $fast]
+  }
+
+  set added 0
+  while {$slow < -$::top::tolerance && $fast < -$::top::tolerance && $added < 12} {
+    lassign [::top::centre [$iterm getBBox]] x y
+    insert_buffer -buffer_cell $::top::delay_cell -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+      -location [list $x $y] -buffer_name clock_delay_[incr ::top::delay_count]
+    incr added
+    estimate_parasitics -placement
+    lassign [::top::offsets $pin_name $late $early] slow fast
+  }
+  if {$added > 0} {
+    append report [format ", %d delay buffers: %+6.1f, %+6.1f" $added $slow $fast]
+  }
+  puts $report
+}
+
+# MEMORY CLOCK PINS
+# Each memory clock pin joins the nearest ungated leaf net of the strip's register tree, and is then aligned
+# with the registers like a macro without insertion delay.
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] ni {fakeregfile_128x64 fakeram_256x64}} continue
+  foreach iterm [$instance getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || [$iterm getNet] ne "NULL"} continue
+    lassign [::top::centre [$iterm getBBox]] x y
+    set best ""
+    foreach entry $::top::tree {
+      lassign $entry net net_x net_y leaf
+      if {!$leaf} continue
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "cts: no leaf net for [$instance getName]/[[$iterm getMTerm] getName]" }
+    $iterm connect $best
+  }
+}
+estimate_parasitics -placement
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] ni {fakeregfile_128x64 fakeram_256x64}} continue
+  foreach iterm [$instance getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} { ::top::align $iterm 0.0 0.0 }
+  }
+}
+
+# TILE CLOCK PINS
+# The tree builder aims each tile's clk pin earlier than the registers by the insertion delay in the tile's
+# Liberty. The offsets left at each corner are trimmed here against the middle of the tile's own spread, so
+# that the tile's flops centre on the strip's registers.
+lassign $::env(TOP_TILE_LIBS) slow_liberty fast_liberty
+set slow_delays [::top::insertion_delay $slow_liberty]
+set fast_delays [::top::insertion_delay $fast_liberty]
+set tile_late [expr {([dict get $slow_delays min] + [dict get $slow_delays max]) / 2.0}]
+set tile_early [expr {([dict get $fast_delays min] + [dict get $fast_delays max]) / 2.0}]
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq "pechora_tile"} {
+    ::top::align [$instance findITerm clk] $tile_late $tile_early
+  }
+}
+
+# TIMING REPAIR
+# Port budgets count from the built tree's mean arrival, so the constraints are read again before the repair.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
