@@ -90,5 +90,18 @@ sources it read.
      - 5,778
      - `tile_placement`_
 
+   * - t7
+     - tile
+     - detailed route, iteration 3 of t6's database (stopped)
+     - +25.6 (global route)
+     - 0
+     - n/a
+     - 0 (GRT)
+     - 4,613 (iteration 2)
+     - 44,171
+     - n/a
+     - `tile_trial_route`_
+
 .. _tile_synthesis: tile_synthesis.rst
+.. _tile_trial_route: tile_trial_route.rst
 .. _tile_placement: tile_placement.rst
