@@ -12,48 +12,39 @@ North-edge pin order
 ====================
 
 The pin order is the project's own, and the abutting staging buffer is built
-to it. Pins run west to east in the groups below, each bus in ascending bit
-order. Weight bits of tile column j enter above tile column j, so they reach
-their weight buffer without crossing the strip. Activations and results sit
-at the centre, with the credits and ``err_framing`` beside them.
+to it. Pins run west to east in five segments, each over the part of the
+macro that uses them. Weight bits of tile column j enter above tile column j,
+so they reach their weight buffer without crossing the strip. Results,
+activations, credits, clock and reset sit at the centre. Each tile's two scan
+chains enter and leave above its tile column. The order is kept in
+``flow/pechora_mme/pin_order.txt``, which the pin script reads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 54 40
+   :widths: 18 82
 
-   * - Group
-     - Pins, west to east
-     - Position
-   * - 1
-     - ``wgt_data[0]`` to ``wgt_data[63]``
-     - above tile column 0
-   * - 2
-     - ``wgt_data[64]`` to ``wgt_data[127]``
-     - above tile column 1
-   * - 3
-     - ``wgt_valid``, ``wgt_last``, ``wgt_credit``, ``act_credit``
-     - centre, west side
-   * - 4
-     - ``act_valid``, ``act_last``, ``act_data[0]`` to ``act_data[127]``
-     - centre
-   * - 5
-     - ``clk``, ``rst_n``
-     - centre line
-   * - 6
-     - ``res_data[0]`` to ``res_data[127]``, ``res_valid``, ``res_last``
-     - centre
-   * - 7
-     - ``res_credit``, ``err_framing``, ``scan_en``, ``scan_in[0]`` to
-       ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``
-     - centre, east side
-   * - 8
-     - ``wgt_data[128]`` to ``wgt_data[191]``
-     - above tile column 2
-   * - 9
-     - ``wgt_data[192]`` to ``wgt_data[255]``
-     - above tile column 3
+   * - Segment
+     - Pins, west to east (buses in ascending bit order)
+   * - above tile column 0
+     - ``scan_in[8:9]``, ``scan_out[8:9]``, ``scan_in[0:1]``,
+       ``scan_out[0:1]``, ``wgt_data[0:63]``
+   * - above tile column 1
+     - ``scan_in[10:11]``, ``scan_out[10:11]``, ``scan_in[2:3]``,
+       ``scan_out[2:3]``, ``wgt_data[64:127]``
+   * - centre
+     - ``res_credit``, ``res_valid``, ``res_last``, ``res_data[0:127]``,
+       ``err_framing``, ``act_credit``, ``act_valid``, ``act_last``,
+       ``act_data[0:63]``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in[16]``,
+       ``scan_out[16]``, ``act_data[64:127]``, ``wgt_credit``,
+       ``wgt_valid``, ``wgt_last``
+   * - above tile column 2
+     - ``wgt_data[128:191]``, ``scan_out[4:5]``, ``scan_in[4:5]``,
+       ``scan_out[12:13]``, ``scan_in[12:13]``
+   * - above tile column 3
+     - ``wgt_data[192:255]``, ``scan_out[6:7]``, ``scan_in[6:7]``,
+       ``scan_out[14:15]``, ``scan_in[14:15]``
 
-There are 559 signal pins. Exact pin positions and layers are in the LEF.
+There are 559 signal pins, all on M5. Exact pin positions are in the LEF.
 
 
 Obligations of the partners
