@@ -28,7 +28,8 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth flow/pechora_mme/geometry.tcl flow/pe
                        flow/pechora_mme/macros.tcl flow/pechora_mme/pins.tcl flow/pechora_mme/pin_order.txt \
                        flow/pechora_mme/pdn.tcl
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan flow/pechora_mme/resize_pre.tcl flow/pechora_mme/resize_post.tcl \
-                   flow/pechora_mme/place_checks.tcl flow/pechora_mme/top_image.tcl
+                   flow/pechora_mme/place_repair.tcl flow/pechora_mme/place_checks.tcl \
+                   flow/pechora_mme/top_image.tcl
 
 # CONTENT STAMPS
 # A stage runs again only when the hash over its inputs' contents differs from its stamp. The stamp of one

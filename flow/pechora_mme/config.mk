@@ -53,13 +53,15 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_pre.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_checks.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_post.tcl
+# The feeders broadcast across the whole die, and legalising stretches their repeaters' wires past the slew
+# limit when they are sized to it exactly.
+export SLEW_MARGIN = 20
 # Repeaters of the far row's buses are first put on their wires over the near row. Legalising moves them to the
 # strip or the row channel, up to half a tile height away (in um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {30 40}
-# The feeders broadcast across the whole die and their drivers sat just over the slew limit after legalisation.
-export SLEW_MARGIN = 10
-export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_checks.tcl
 
 # CLOCK TREE
 # The SDC is read again once the tree is built, so that port budgets count from the tree's mean arrival.

@@ -1,5 +1,3 @@
-namespace eval ::top {}
-
 # CLOCK WIRES
 # The platform's clock wire estimate is far above M5's resistance, where the tree is routed, and overbuilds it.
 set_wire_rc -clock -layer M5

@@ -37,19 +37,11 @@ foreach bterm [$block getBTerms] {
 
 # M5 TRACKS
 set grid [$block findTrackGrid [$tech findLayer $pin_layer]]
-set track_xs [lsort -integer -unique [$grid getGridX]]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
 
-proc ::top::on_track {x tracks} {
+proc ::top::on_track {x origin step} {
   set dbu [ord::microns_to_dbu $x]
-  set low 0
-  set high [expr {[llength $tracks] - 1}]
-  while {$high - $low > 1} {
-    set middle [expr {($low + $high) / 2}]
-    if {[lindex $tracks $middle] <= $dbu} { set low $middle } else { set high $middle }
-  }
-  set best [lindex $tracks $low]
-  if {abs([lindex $tracks $high] - $dbu) < abs($best - $dbu)} { set best [lindex $tracks $high] }
-  return [ord::dbu_to_microns $best]
+  return [ord::dbu_to_microns [expr {$origin + round(double($dbu - $origin) / $step) * $step}]]
 }
 
 # SPANS
@@ -78,7 +70,7 @@ dict for {anchor ports} $segments {
   if {$count > 1 && $pitch < 0.096} { error "pins: segment $anchor has $count pins in [expr {$right - $left}] um" }
   set index 0
   foreach port $ports {
-    set x [::top::on_track [expr {$left + $index * $pitch}] $track_xs]
+    set x [::top::on_track [expr {$left + $index * $pitch}] $track_origin $track_step]
     place_pin -pin_name $port -layer $pin_layer -location [list $x $die_top] -pin_size $pin_size -force_to_die_boundary
     incr index
   }
