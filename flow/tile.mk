@@ -9,8 +9,12 @@ TILE_SYNTH_ODB := $(TILE_RESULTS)/1_synth.odb
 TILE_FLOORPLAN_ODB := $(TILE_RESULTS)/2_floorplan.odb
 TILE_PLACED_ODB := $(TILE_RESULTS)/3_place.odb
 TILE_CTS_ODB := $(TILE_RESULTS)/4_cts.odb
+TILE_ROUTED_ODB := $(TILE_RESULTS)/5_route.odb
+TILE_FINAL_ODB := $(TILE_RESULTS)/6_final.odb
+TILE_FINAL_GDS := $(TILE_RESULTS)/6_final.gds
 TILE_VIEWS_DIR := build/flow/pechora_tile/views
 TILE_PICTURE := build/flow/pechora_tile/tile_placed.png
+TILE_ROUTED_PICTURE := build/flow/pechora_tile/tile_routed.png
 
 # ORFS
 # DONT_USE_CELLS goes on the command line because the platform's config.mk
@@ -42,7 +46,7 @@ tile-$(1): $(if $(2),tile-$(2))
 	@set -o pipefail; \
 	settings=$(if $(3),$$$$(awk -v want='^# ($(3))$$$$' '/^# [A-Z][A-Z ]*$$$$/ { section = $$$$0 } section ~ want' $(TILE_CONFIG)),none) || exit 1; \
 	[ -n "$$$$settings" ] || { echo "tile-$(1): no '$(3)' section in $(TILE_CONFIG)" >&2; exit 1; }; \
-	hash=$$$$( { $(if $(2),cat $(TILE_STAMPS)/$(2);) echo "$$$$settings"; echo "$(TILE_SYNTH_DONT_USE)"; cat $(4); } | sha256sum | cut -d' ' -f1 ) || exit 1; \
+	hash=$$$$( { $(if $(2),cat $(TILE_STAMPS)/$(2);) echo "$$$$settings"; echo "$(TILE_SYNTH_DONT_USE)"; $(if $(strip $(4)),cat $(4);) } | sha256sum | cut -d' ' -f1 ) || exit 1; \
 	if [ -f $(5) ] && [ "$$$$hash" = "$$$$(cat $(TILE_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "tile-$(1): inputs unchanged, keeping $(5)"; \
 	else \
@@ -75,7 +79,7 @@ $(eval $(call tile_stage,floorplan,synth,REPAIR AND REPORTS|FLOORPLAN,\
   $(TILE_ORFS) do-floorplan))
 
 $(eval $(call tile_stage,place,floorplan,PLACEMENT,\
-  $(TILE_HOOKS)/guides.tcl $(TILE_HOOKS)/scan_enable.tcl,$(TILE_PLACED_ODB),\
+  $(TILE_HOOKS)/guides.tcl $(TILE_HOOKS)/scan_chains.tcl $(TILE_HOOKS)/scan_enable.tcl,$(TILE_PLACED_ODB),\
   $(TILE_ORFS) do-place))
 
 $(eval $(call tile_stage,picture,place,,\
@@ -86,11 +90,29 @@ $(eval $(call tile_stage,cts,place,CLOCK TREE,\
   $(TILE_HOOKS)/pre_cts.tcl $(TILE_HOOKS)/post_cts.tcl,$(TILE_CTS_ODB),\
   $(TILE_ORFS) do-cts))
 
-# One openroad session per corner.
-TILE_VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TILE_HOOKS)/views.tcl \
-                TILE_VIEW_SOURCE=$(CURDIR)/$(TILE_CTS_ODB) TILE_VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS_DIR)
+$(eval $(call tile_stage,route,cts,ROUTING,\
+  $(TILE_HOOKS)/route_layers.tcl,$(TILE_ROUTED_ODB),\
+  $(TILE_ORFS) do-route))
 
-$(eval $(call tile_stage,views,cts,,\
-  $(TILE_HOOKS)/views.tcl $(TILE_HOOKS)/pre_cts.tcl,$(TILE_VIEWS_DIR)/pechora_tile_ff.lib,\
+# The GDS is streamed from the final database, so it is rebuilt with it.
+$(eval $(call tile_stage,final,route,,\
+  ,$(TILE_FINAL_GDS),\
+  rm -f $(TILE_FINAL_GDS) && $(TILE_ORFS) do-finish && $(TILE_ORFS) do-gds))
+
+$(eval $(call tile_stage,routed-picture,final,,\
+  $(TILE_HOOKS)/picture.tcl,$(TILE_ROUTED_PICTURE),\
+  TILE_ODB=$(TILE_FINAL_ODB) TILE_PICTURE=$(TILE_ROUTED_PICTURE) openroad -exit -no_init $(TILE_HOOKS)/picture.tcl))
+
+# VIEWS
+# One openroad session per corner, each on the final database with its own
+# extraction. The GDS, netlist and SDC are handed over beside them.
+TILE_VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TILE_HOOKS)/views.tcl \
+                TILE_VIEW_SOURCE=$(CURDIR)/$(TILE_FINAL_ODB) TILE_VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS_DIR)
+
+$(eval $(call tile_stage,views,final,,\
+  $(TILE_HOOKS)/views.tcl,$(TILE_VIEWS_DIR)/pechora_tile_ff.lib,\
   $(TILE_VIEW_RUN) TILE_VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_ss && \
-  $(TILE_VIEW_RUN) TILE_VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_ff))
+  $(TILE_VIEW_RUN) TILE_VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_ff && \
+  cp $(TILE_FINAL_GDS) $(TILE_VIEWS_DIR)/pechora_tile.gds && \
+  cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/pechora_tile.v && \
+  cp constraints/pechora_tile.sdc $(TILE_VIEWS_DIR)/pechora_tile.sdc))

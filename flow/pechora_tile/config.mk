@@ -52,6 +52,7 @@ export POST_PDN_TCL = $(TILE_FLOW)/pins.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_chains.tcl
 export PRE_RESIZE_TCL = $(TILE_FLOW)/scan_enable.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 
@@ -59,3 +60,11 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_layers.tcl
+
+# The kit has no antenna rules and no diode cell, so antenna repair has
+# nothing to do. check_antennas still runs after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

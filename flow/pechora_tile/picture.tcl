@@ -56,10 +56,13 @@ proc fill {box colour} {
 fill $core $core_colour
 
 # CELLS
+# Filler and decap cells are left out, so the routed tile shows its logic.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^g_row\\?\[([0-3])\\?\]} $name -> row]} {
+  if {[regexp {^(FILLER|DECAP)} $master_name]} {
+    continue
+  } elseif {[regexp {^g_row\\?\[([0-3])\\?\]} $name -> row]} {
     set colour [lindex $row_colour $row]
   } elseif {[regexp {^(u_convert|u_fp_add|u_accumulator)/} $name]} {
     set colour $promotion_colour
@@ -71,6 +74,19 @@ foreach inst [$block getInsts] {
     set colour $other_colour
   }
   fill [$inst getBBox] $colour
+}
+
+# CLOCK WIRES
+# Drawn only once the tile is routed.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia]} {
+      fill $shape $line_colour
+    }
+  }
 }
 
 # REGIONS

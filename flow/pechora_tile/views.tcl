@@ -18,14 +18,21 @@ read_db $::env(TILE_VIEW_SOURCE)
 set ::abstract_views 1
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] pre_cts.tcl]
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same
+# wires. The SPEF is written first and read back, as the timer takes
+# extracted parasitics only from a file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/pechora_tile_$suffix.spef
+read_spef $views/pechora_tile_$suffix.spef
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # VIEWS
 write_timing_model -library_name pechora_tile_$suffix -cell_name pechora_tile \
