@@ -471,8 +471,27 @@ tile flops lag the top's by about 85 ps on this kit (a hand estimate), and the
 near row's inputs and the memory inputs would need thousands of hold buffers
 at FF.
 
-Neither insertion delay has been measured yet. Both come from the first clock
-tree run of ``pechora_tile`` and will be entered in this section then.
+The tile's clock tree of run t6 (placement estimates of the wires, before
+routing) gives these insertion delays, to be replaced by the routed tile's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean insertion (ps)
+     - spread over the flops (ps)
+   * - SS
+     - 380
+     - 350 to 415
+   * - FF
+     - 218
+     - 198 to 245
+
+A first trial of the top's tree on the placed top landed the tiles 75 to
+120 ps early at SS but within -6 and +28 ps at FF, because the top's buffers
+and the tile's tree scale differently between the corners. The rule above is
+therefore met at FF and overshot at SS, and the top's hold repair stopped at
+its buffer limit. This is open.
 
 The top is timed with the tile's Liberty model, which leaves out the paths
 inside a tile. The project's flat timing script reads both levels' routed

@@ -102,6 +102,30 @@ sources it read.
      - n/a
      - `tile_trial_route`_
 
+   * - p6
+     - top
+     - placement
+     - +4.7
+     - 0
+     - -20.3 (ideal clock)
+     - n/a
+     - n/a
+     - 12,146
+     - 1,149 (cells)
+     - `top_placement`_
+   * - t8
+     - tile
+     - clock tree, chains stitched
+     - +27.1
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - this table
+
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst
+.. _top_placement: top_placement.rst
 .. _tile_placement: tile_placement.rst
