@@ -13,6 +13,7 @@ all: views
 
 # CHECKS RUN BY CI
 check: lock model-check cases-check bench-top bench-tile ci-flow ci-checks early-tile early-top
+	@echo "check: $(words $^) passed, 0 failed"
 
 lock:
 	signoff lock
