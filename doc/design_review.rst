@@ -28,7 +28,9 @@ recorded with the runs.
        carries its own summed scale exponent and flags down the promotion
        pipe.
      - ``+test=groups`` (scales that differ every group, single-group passes
-       after longer ones, every entry checked), ``+test=random``
+       after longer ones, every entry checked), ``+test=random``, and the
+       tile bench's ``+test=tile_data`` (handoffs at the minimum 16-cycle
+       spacing, every FP32 result checked)
    * - 2
      - Mask 0x03 after a full pass. Stale activations of tokens 2 to 7 and the
        shared weight registers keep T1 and T2 of all eight tiles switching,
@@ -62,7 +64,9 @@ recorded with the runs.
      - high
      - A gate in front of flops with a reset takes enable OR reset, or those
        flops stay ungated.
-     - ``+test=reset`` with the streams starved, in two-state simulation
+     - ``+test=reset`` with the streams starved, in two-state simulation,
+       and the tile bench's ``+test=tile_reset`` (resets while the tile's
+       clock is stopped and during promotion)
    * - 5
      - Mask 0x00 with G = 1. Every tile skips every entry and never raises
        ``res_valid``, so no beat is sent and 16 reserved credits are gone.
