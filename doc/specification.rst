@@ -575,9 +575,14 @@ utilization, on placed area. Our estimate of the cell area is:
 
 A 2:1 core of 6,770 um2 is about 116 um by 58 um (about 215 rows of
 0.27 um). The array is then about 494 um by 126 um, and with a strip of about
-50 um the block is about 494 um by 186 um. All of these are estimates. The
-cell count of the first synthesis sets the final outline, and the flow sizes
-the tile on its placed area.
+50 um the block is about 494 um by 186 um. All of these are estimates made
+before synthesis.
+
+The flow's synthesis (``-noabc``, LVT and RVT) gave 44,389 cells and
+5,248 um2 at COLS = 4, because without ABC's mapping the same logic takes more
+and smaller cells. The flow sizes the core from that area, and placement
+(run t4) landed at 58.2% in a die of 139.602 um by 69.801 um. The top is
+then 565.008 um by 197.640 um (run p6), with a 47.79 um strip.
 
 Throughput
 ----------
@@ -589,7 +594,8 @@ both buffers hold data and result credits are available. At K = 1024
 512 x 256 / 545 = 240.5 multiply-accumulates per cycle, a share of 0.939 of
 the peak against the specification's goal of 0.935. The workload run prints
 ``macs_per_cycle`` and ``macs_per_beat`` (64 COLS), and their ratio is the
-measured share.
+measured share. The workload run measured 240.50 and 256, a share of 0.939,
+over 1,024 operand beats in 1,090 cycles.
 
 
 Verification
