@@ -124,6 +124,17 @@ sources it read.
      - n/a
      - n/a
      - this table
+   * - t9
+     - tile
+     - detailed route of t8 with layer adjustments (running)
+     - +25.1 (global route)
+     - 0
+     - +10.0
+     - 0 (GRT)
+     - 974 (iteration 1)
+     - n/a
+     - n/a
+     - `tile_trial_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

@@ -52,3 +52,28 @@ empty. Each detailed iteration costs about 20 minutes, so the tile would take
 well over an hour to route as set up. The next run should move the long
 nets up by global-route layer adjustments on M2 and M3, and route the
 stitched chains, before detailed routing starts.
+
+Run t9: stitched tile with layer adjustments
+============================================
+
+Run t9 routes the clock-tree database of run t8 (chains stitched, commit
+1a42353) with global-route adjustments of 0.60 on M2, 0.45 on M3, 0.25 on M4
+and 0.15 on M5 and M6, set at global routing only. Global routing again found
+no overflow, and wire moved up: M4 29%, M5 12% and M6 7% used. Repair after
+global routing ended at +25.1 ps setup and +10.0 ps hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - t7 violations
+     - t9 violations
+   * - 0
+     - 17,088
+     - 10,522
+   * - 1
+     - 5,341
+     - 974
+
+Run t9 was still in detailed routing when this record was written, so its
+final marker count, the GDS and the sign-off run are not recorded here.
