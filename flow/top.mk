@@ -34,7 +34,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan flow/pechora_mme/resize_pre.tcl flow/
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/pechora_mme/cts_pre.tcl flow/pechora_mme/cts_post.tcl \
                  flow/pechora_mme/tile_insertion.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/pechora_mme/route_layers.tcl
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/pechora_mme/route_detail.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route flow/pechora_mme/layer_rc.tcl $(TOP_TILE_VIEWS)/pechora_tile.gds
 
 # CONTENT STAMPS
@@ -71,9 +71,8 @@ top-cts: top-place
 top-grt: top-cts
 	$(call top_stage,grt,$(TOP_GRT_INPUTS),do-5_1_grt)
 
-# Detailed routing is capped at three iterations while global routing leaves overflow (route_layers.tcl).
 top-route: top-grt
-	$(call top_stage,route,$(TOP_ROUTE_INPUTS),DETAILED_ROUTE_END_ITERATION=3 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_stage,route,$(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: top-route
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),do-finish do-gds)

@@ -85,6 +85,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_detail.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -4,13 +4,17 @@ source [file join [file dirname [info script]] geometry.tcl]
 # The column channels are only as wide as the rows' keep-out, and every tile pin faces north. The router still
 # sends far-row buses down them on M2 to M6 because that is the shortest way, and overflows there. Their capacity
 # on those layers is taken away, so the buses cross the near row on M7 and drop into the row channel.
-set array_bottom $::top::far_row_y
-set array_top [expr {$::top::near_row_y + $::top::tile_height}]
+# Only the channels' stretches beside the two tile rows lose it: where they cross the row channel, the buses
+# and the clock run along the row channel from one column to the next.
 for {set column 0} {$column < 3} {incr column} {
   set left [expr {[::top::tile_x $column] + $::top::tile_width}]
   set right [::top::tile_x [expr {$column + 1}]]
-  foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment [list $left $array_bottom $right $array_top] -layer $layer -adjustment 1.0
+  foreach row {0 1} {
+    set bottom [::top::tile_y $row]
+    set top [expr {$bottom + $::top::tile_height}]
+    foreach layer {M2 M3 M4 M5 M6} {
+      set_global_routing_region_adjustment [list $left $bottom $right $top] -layer $layer -adjustment 1.0
+    }
   }
 }
 
@@ -22,8 +26,12 @@ set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M6 0.20
 set_global_routing_layer_adjustment M7 0.0
 
-# CONGESTION
-# Global routing still overflows on the blocked layers over the near row while M7 there stays almost empty
-# (runs p10 to p13). Until that is solved it is allowed to finish with overflow, and detailed routing stops after
-# three iterations (top.mk), so that the rest of the flow and sign-off can run on a layout with known shorts.
-append ::env(GLOBAL_ROUTE_ARGS) " -allow_congestion"
+# M7 OVER THE TILES
+# The global router blocks the top routing layer over a block whose obstructions reach the layer just below
+# it, as if the block used it too. The tile's abstract blocks M1 to M6, so with M7 as the top layer M7 lost all
+# its capacity over the tiles, and the far row's buses could cross the near row only in the tiles' 1 um edge
+# margins and on blocked layers: 23,907 overflows in runs p10 to p13, with M7 4% used. With M8 as the top
+# layer in global routing, and all of M8's capacity taken away, M7 keeps its tracks over the tiles and no
+# signal is sent to M8. Detailed routing goes back to M7 as its top layer (route_detail.tcl).
+set_routing_layers -signal M2-M8
+set_global_routing_layer_adjustment M8 1.0
