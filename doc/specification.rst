@@ -409,10 +409,12 @@ The block is the tile array with the top's strip along its north edge.
 
 A far tile has about 240 signal pins. Even if every one of them crossed the
 near tile above it, they would take 13% of the M7 tracks (64 nm pitch) over
-the estimated 116 um width of a tile. The top's global routing has not
-found that room yet: it overflows on the blocked layers over the near row
-while M7 there stays almost empty, with the ports in 20 um and in 55 um alike
-(runs p10 to p13, in the top route record). This is open.
+the estimated 116 um width of a tile. The global router takes the top routing
+layer away over a block whose obstructions reach the layer below it, so with
+M7 as its top layer it found no M7 over the tiles (23,907 overflows, runs p10
+to p13). It runs with M8 as its top layer and M8's capacity at zero, and M7
+keeps its tracks over the tiles: no overflow in run p14 (top route record).
+Detailed routing stops at M7.
 
 
 Budgets

@@ -64,7 +64,7 @@ puts [format "cts: %d registers, mean clock arrival %.1f ps late at SS, %.1f ps 
 # ALIGNMENT
 # A macro's flops see its clock pin's arrival plus its own insertion delay, and should see the registers' mean.
 # A macro that lands late moves to the tree net whose arrival fits best, one that lands early gets buffers in
-# front of its clock pin, until both corners are within the tolerance or no step is left.
+# front of its clock pin while they bring the worse corner closer.
 set ::top::tolerance 15.0
 set ::top::delay_cell BUFx2_ASAP7_75t_R
 set ::top::delay_count 0
@@ -75,7 +75,7 @@ proc ::top::offsets {pin_name late early} {
                [expr {[get_property $pin arrival_min_rise] + $early - $::top::register_early}]]
 }
 
-proc ::top::align {iterm late early} {
+proc ::top::align {iterm late early {rule both}} {
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [::top::offsets $pin_name $late $early] slow fast
   set report [format "cts: %-50s %+6.1f ps at SS, %+6.1f ps at FF" $pin_name $slow $fast]
@@ -99,14 +99,36 @@ proc ::top::align {iterm late early} {
     append report [format ", moved to %s: %+6.1f, %+6.1f" [$best getName] $slow $fast]
   }
 
+  # Rule both: buffers while the pin is early at both corners. Rule worse: a buffer in front of a tile's pin
+  # delays it some 2.5 times more at SS than at FF, so a tile that is early at SS gets buffers as long as the
+  # larger of its two offsets shrinks. A buffer that does not help is taken out.
   set added 0
-  while {$slow < -$::top::tolerance && $fast < -$::top::tolerance && $added < 12} {
+  while {($rule eq "both" ? max($slow, $fast) : min($slow, $fast)) < -$::top::tolerance && $added < 12} {
+    set worst [expr {max(abs($slow), abs($fast))}]
+    set input_net [$iterm getNet]
     lassign [::top::centre [$iterm getBBox]] x y
-    insert_buffer -buffer_cell $::top::delay_cell -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
-      -location [list $x $y] -buffer_name clock_delay_[incr ::top::delay_count]
-    incr added
+    set name clock_delay_[incr ::top::delay_count]
+    insert_buffer -buffer_cell $::top::delay_cell -net [$input_net getName] -load_pins [list $pin_name] \
+      -location [list $x $y] -buffer_name $name
     estimate_parasitics -placement
-    lassign [::top::offsets $pin_name $late $early] slow fast
+    lassign [::top::offsets $pin_name $late $early] new_slow new_fast
+    if {max(abs($new_slow), abs($new_fast)) >= $worst} {
+      set output_net [$iterm getNet]
+      set buffer ""
+      foreach other [$output_net getITerms] {
+        if {[$other isOutputSignal]} { set buffer [$other getInst] }
+      }
+      if {$buffer eq ""} { error "cts: no driver on [$output_net getName] after the delay buffer at $pin_name" }
+      $iterm disconnect
+      $iterm connect $input_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      break
+    }
+    incr added
+    set slow $new_slow
+    set fast $new_fast
   }
   if {$added > 0} {
     append report [format ", %d delay buffers: %+6.1f, %+6.1f" $added $slow $fast]
@@ -155,7 +177,7 @@ set tile_late [expr {([dict get $slow_delays min] + [dict get $slow_delays max])
 set tile_early [expr {([dict get $fast_delays min] + [dict get $fast_delays max]) / 2.0}]
 foreach instance [$block getInsts] {
   if {[[$instance getMaster] getName] eq "pechora_tile"} {
-    ::top::align [$instance findITerm clk] $tile_late $tile_early
+    ::top::align [$instance findITerm clk] $tile_late $tile_early worse
   }
 }
 

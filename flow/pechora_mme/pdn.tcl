@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 feed M5 and M6 in the strip and the row channel. M7 to M9 form the mesh over the whole die.
 # M8 and M9 carry no signals, so their straps are wide. M7 is shared with the far row's buses, so its straps are
 # narrow and 10.8 um apart. Via arrays above M6 keep the deck's cut spacing, which is wider than the LEF's.
-define_pdn_grid -name core -voltage_domains CORE
+# The M9 straps are the macro's supply pins: the die lands its bumps or its own grid on them.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
