@@ -479,7 +479,7 @@ tile flops lag the top's by about 85 ps on this kit (a hand estimate), and the
 near row's inputs and the memory inputs would need thousands of hold buffers
 at FF.
 
-The routed tile of run t10 gives these insertion delays (clock tree paths of
+The routed tile of run t12 gives these insertion delays (clock tree paths of
 its Liberty views, rising edge, each view written in a session of its own
 corner):
 
@@ -490,20 +490,22 @@ corner):
      - mean insertion (ps)
      - spread over the flops (ps)
    * - SS
-     - 322
-     - 274 to 369
+     - 317
+     - 271 to 363
    * - FF
-     - 199
-     - 168 to 229
+     - 198
+     - 169 to 227
 
 The top's clock tree builder reads these figures and reaches each ``clk`` pin
 early, and ``cts_post.tcl`` then trims each pin towards the middle of the
 spread with delay buffers or by moving it to another tree net. The top's
 buffers and the tile's tree do not scale alike between the corners: the
-top's register arrival grows about 1.87 times from FF to SS (runs p9 to p11), the
-tile's 1.65 times. A tile pin that is aligned at FF therefore lands some 60
-to 110 ps early at SS before the trim, and 30 to 60 ps after it. This is
-open.
+top's register arrival grows about 1.87 times from FF to SS (runs p9 to p11),
+the tile's 1.6 times, so a tile pin that is aligned at FF lands some 50 to
+110 ps early at SS. A delay buffer in front of the pin adds about 2.5 times
+more delay at SS than at FF, so the trim adds buffers as long as the larger
+of the two corners' offsets shrinks: within -20 and +23 ps at both corners
+in run p15.
 
 The top is timed with the tile's Liberty model, which leaves out the paths
 inside a tile. The project's flat timing script reads both levels' routed

@@ -107,12 +107,74 @@ mutants.
 IR drop
 =======
 
-The grid feeds the M1 and M2 rails (18 nm wide) through M2-to-M5 via stacks
-under M5 straps every 5.4 um, and the drop is worst halfway between two
-straps. The tile's share of the 3% budget is 0.5%, so the rails carry too
-much current over too long a span. The fix is a finer M5 pitch, which changes
-the floorplan stage and so the whole tile run. It is not done yet, and the
-miss stands in ``signoff/pending``.
+Sign-off of run t10 read 0.87% on VDD and 0.79% on VSS against the tile's
+0.5%. The worst 103 cells all stand in one cluster at x = 60 to 80 um, y = 40
+to 45 um: the clock tree's root buffers and clock gates. The extracted grid
+(``ir/VDD.current.csv``) shows the current there: 0.39 mA through a single
+two-cut M5-M6 via, 0.33 mA in the M5 strap segment below it, and 0.12 mA
+through each M2-to-M5 via stack (three, two and two cuts), which together
+make the 5.5 mV. Rebuilding t10's grid in its routed database and solving it
+with the sign-off run's instance power (a scratch session, not part of the
+flow) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 pitch / M6 pitch (um)
+     - VDD / VSS drop
+   * - 5.4 / 5.4 (as run)
+     - 0.87% / 0.79% (sign-off's figure, reproduced)
+   * - 3.6 / 5.4
+     - 0.54% / 0.49%
+   * - 2.7 / 5.4
+     - 0.39% / 0.35%
+   * - 2.7 / 2.7
+     - 0.34% / 0.32%
+
+Run t12 (commit b87ac40) puts an M5 pair every 2.7 um (51 pairs, 12% of M5)
+and keeps M6 at 5.4 um.
+
+Run t12
+=======
+
+The tile from its floorplan on, 8 threads, with the tool's other jobs
+running beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - t10
+     - t12
+   * - clock tree, after repair (setup / hold, ps)
+     - +11.4 / +9.6, 554 hold buffers
+     - +12.2 / +9.8, 556 hold buffers
+   * - global route, after repair (setup, ps)
+     - -1.0, 0 overflow
+     - +17.5, 0 overflow, 100 hold buffers
+   * - detailed route, violations by iteration
+     - 11,436 to 0 in 8 iterations, 90 min
+     - 11,197, 1,204, 683, 13, 0 (5 iterations, 95 min, 15.1 GB)
+   * - ECO
+     - 2 SLVT swaps, -2.3 to +15.6 ps
+     - none needed, +25.8 ps
+   * - views, setup / hold (ps)
+     - n/a
+     - SS +25.8 / +15.7, TT +132.1 / +13.4, FF +182.6 / +7.2
+   * - insertion delay SS / FF (ps)
+     - 274 to 369 / 168 to 229
+     - 271 to 363 / 169 to 227
+
+``signoff run`` on t12: 25 checks passed. ``ir`` now reads 0.45% on VDD and
+0.41% on VSS, and fails only because the pending row for it was still
+there. ``electrical`` failed: 17 scan-enable pins at SS and 22 at FF reach a
+slew of 323 ps against 320 ps. They hang on one net of 72 scan flops in the
+accumulator, driven by a BUFx10 and routed on M2 and M3 (4.8 kOhm in 174
+segments), and the slew is the same at both corners, so it comes from the
+wire. The tile's ECO stage now also buffers nets over their slew limit on
+the extracted wires and routes them again (``eco.tcl``, SLEW REPAIR).
+Setup +27.0 ps and hold +7.2 ps (sign-off figures), power 19.16 mW at the
+workload, cell area 5,722 um2.
 
 Ports (run t11)
 ===============

@@ -55,6 +55,18 @@ Clock tree
      - -45 to -65 / -13 to -6
      - -57.9 / +4.4
      - 1,484 hold buffers; global routing below
+   * - p14
+     - routed tile (t10)
+     - 792 / 422
+     - -52 to -115 / -2 to -23
+     - -15.5 / -0.8
+     - the tree of p11 again; global routing below
+   * - p15
+     - routed tile (t10)
+     - 792 / 422
+     - -20 to +9 / +11 to +23
+     - +0.04 / -2.6 (before the stage's hold repair)
+     - tile pins buffered while the worse corner improves (commit ca5e06a)
 
 The memories want 50 ps of hold on each of some 700 inputs at every corner
 (their Liberty), which took 2,563 buffers in p8 and ran into the resizer's
@@ -74,6 +86,15 @@ times; the tile's own tree grows 1.65 times. ``cts_post.tcl`` trims a pin
 only while it is early at both corners, so after the trim the tiles stand
 within 15 ps at FF and 25 to 111 ps early at SS. The worst setup paths of
 p10 end at the tiles' ``op_valid`` pins, which lose that much.
+
+Runs p14 and p15 changed the trim of the tile pins. A delay buffer in front
+of a tile's clk pin adds some 2.5 times more delay at SS than at FF (tile
+0_2 in p11: -86.5 / -22.0 ps became -25.5 / +1.1 ps with one buffer), so a
+pin that is early at SS now gets buffers as long as the larger of its two
+offsets shrinks, and a buffer that does not help is taken out. In p15 the
+tiles took one to three buffers each and stand within -20 and +23 ps at
+both corners, and the worst setup after the tree went from -15.5 to +0.04
+ps. The memories keep the old rule.
 
 The top's registers themselves spread: in p9 a path from
 ``u_act_buffer.read_pointer_q`` to ``u_sequencer.s1_act_lanes`` lost 109 ps
@@ -115,7 +136,7 @@ windows and over the activation groups), against 11,235 in p11 at the same
 point. So the port windows are not the cause, and the tile's ports were put
 back.
 
-The cause is open. Nearly all overflow is on blocked layers over the near
+Run p13 left the cause open. Nearly all overflow is on blocked layers over the near
 tiles while M7 there stays almost empty. In p13's congestion report after ten
 extra iterations, 9,763 of the overflowed routing cells over the near row
 show a vertical capacity of 0 for all layers together, M7 included, where
@@ -128,3 +149,41 @@ blockage. Until then the top's global route is allowed to finish
 with overflow and detailed routing stops after three iterations, so that the
 layout can reach GDS and sign-off with known shorts. No top run has got that
 far yet.
+
+Cause and fix (runs p14 and p15)
+--------------------------------
+
+Global routing on the p11 clock-tree database with all other nets set aside
+(marked special) showed it in seconds. With only the 394 far-row repeater
+nets, global routing overflowed as the full run does (33,794 on M3, M7 17
+tracks used), and 40 such nets all crossed the near row within the 1.08 um
+margins at the tiles' west edges, the only place where the tile abstract
+blocks nothing. So the router saw no M7 over the tiles at all. The
+OpenROAD global router blocks the top routing layer over a macro whose
+obstructions reach the layer just below it, as if the macro used it; with
+M7 as the top layer and the tile blocking M1 to M6, M7 lost every track over
+the eight tiles. Its resource table still shows M7 without reduction, which
+hid it.
+
+The fix (commit 729f744): global routing runs with M8 as its top layer and
+M8's capacity set to zero, so M7 keeps its tracks over the tiles and no
+signal goes to M8; detailed routing gets M7 back as its top layer
+(``route_detail.tcl``). The column channels also lose their lower layers
+only beside the tile rows, so that the row channel stays open from column
+to column. The same probe then routed all 11,332 nets with no overflow in
+44 s. Run p14 (t10 views, 4 threads)::
+
+  M2              562322         80972           14.40%             0 /  0 /  0
+  M3              809581         62691            7.74%             0 /  0 /  0
+  M4              815898        121255           14.86%             0 /  0 /  0
+  M5              814800         38315            4.70%             0 /  0 /  0
+  M6              625987        115139           18.39%             0 /  0 /  0
+  M7             1721165         82604            4.80%             0 /  0 /  0
+  M8                   0             0            0.00%             0 /  0 /  0
+  Total          5349753        500976            9.36%             0 /  0 /  0
+
+That is 0 overflow after 4 extra iterations in 55 s, and 309 mm of wire
+against 409 mm in p11. After the stage's repair the worst setup slack on
+global-route parasitics was -22.4 ps at SS. Detailed routing of p14 left
+1,900 violations after its first iteration (50 minutes on 4 threads).
+
