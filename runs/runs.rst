@@ -234,6 +234,50 @@ sources it read.
      - n/a
      - n/a
      - `top_route`_
+   * - t12
+     - tile
+     - GDS and sign-off, M5 straps every 2.7 um (commit b87ac40)
+     - +27.0 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 44,068 routed
+     - 5,722 (cells)
+     - `tile_route`_
+   * - p14
+     - top
+     - global and detailed route on t10's views, M8 as global routing's top layer (stopped in detailed route)
+     - -22.4 (global route)
+     - n/a
+     - n/a
+     - 0
+     - 1,900 (iteration 1)
+     - n/a
+     - n/a
+     - `top_route`_
+   * - p15
+     - top
+     - clock tree only, tile pins trimmed at both corners
+     - +0.04 (clock tree)
+     - n/a
+     - -2.6 (before repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `top_route`_
+   * - p16
+     - top
+     - GDS and sign-off on t12's views (commit ca5e06a)
+     - +3.7 (flow), met (sign-off)
+     - 0
+     - -6.2 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 10,444 routed
+     - 83,499 (cells and macros)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

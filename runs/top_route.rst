@@ -67,6 +67,12 @@ Clock tree
      - -20 to +9 / +11 to +23
      - +0.04 / -2.6 (before the stage's hold repair)
      - tile pins buffered while the worse corner improves (commit ca5e06a)
+   * - p16
+     - routed tile (t12)
+     - 764 / 410
+     - -16 to 0 / +6 to +21
+     - -14.9 / -37.1 (before global routing's repair)
+     - the run to GDS below
 
 The memories want 50 ps of hold on each of some 700 inputs at every corner
 (their Liberty), which took 2,563 buffers in p8 and ran into the resizer's
@@ -186,4 +192,54 @@ That is 0 overflow after 4 extra iterations in 55 s, and 309 mm of wire
 against 409 mm in p11. After the stage's repair the worst setup slack on
 global-route parasitics was -22.4 ps at SS. Detailed routing of p14 left
 1,900 violations after its first iteration (50 minutes on 4 threads).
+
+Run p16: GDS and sign-off
+=========================
+
+Run p16 took the top from synthesis to GDS and its views on t12's views
+(commit ca5e06a, 8 threads, with the tile's runs beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - tiles trimmed to -16 to 0 ps at SS and +6 to +21 ps at FF with one to
+       three buffers each; the clock-tree stage's repair left -14.9 ps of
+       setup and -37.1 ps of hold
+   * - global route
+     - 0 overflow in 47 s, 306 mm of wire; after its repair +1.9 ps at SS
+       (global-route parasitics), 183 hold buffers
+   * - detailed route
+     - 3,001, 315, 138, 1, 0 violations in 5 iterations, 81 minutes, 13 GB
+   * - final report
+     - +3.7 ps setup at SS
+   * - views (each corner in its own session)
+     - SS +3.9 / +18.5 ps, TT +181.2 / +9.6 ps, FF +245.2 / -0.6 ps
+       (setup / hold)
+
+``signoff run`` of p16 (``--record``, on a copy of t12's views) passed lock,
+size, structure, design, crossings, parasitics, corners, grid, equiv,
+exceptions, constrained, bench, sdc, placement, rtl, power, coverage,
+macros, gatesim, routing, lvs and mutants, and failed:
+
+* ``electrical``: 15 pins over 320 ps of slew at SS, worst 342 ps at the
+  outputs of the placement repeaters ``place4295`` and ``place4088``.
+* ``slack``: hold at FF, -6.2 ps, 4 of 6,054 endpoints, from
+  ``u_sequencer.read_group`` to scale bank 0's address pins (the memories'
+  50 ps hold is from their typical-only view, so this is an estimate).
+* ``clocks``: port registers spread by 108 ps at SS (limit 45 ps), 80 ps at
+  TT and 64 ps at FF; 9 clock pins in the drain see 146 ps of slew at TT
+  (limit 60 ps).
+* ``ir``: 5.06% on VDD at ``clkbuf_0_clk_regs`` and 5.69% on VSS at activation
+  buffer 1's memory, both in the strip near y = 170 um, against 2.5%, with the
+  feed points of ``scripts/power_sources.py``.
+
+``drc`` had not finished when the misses were written into
+``signoff/pending``.
+
+The project's checks on the routed p16 top: gated flops 99.35% of 1,835,
+SLVT 0.00% of 10,444 cells, widest channel 9.849 um; on t12: gated flops
+99.98% of 4,102, SLVT 0.59% of 44,068 cells.
 

@@ -50,7 +50,9 @@ foreach instance $instances {
 }
 
 # CONSTRAINTS
+# The port budgets count from the built tree's mean clock arrival, as in sign-off.
 set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
 source $sdc_file
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
@@ -58,12 +60,37 @@ set_operating_conditions -analysis_type on_chip_variation
 # REPORT
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
-with_output_to_variable report { report_parasitic_annotation }
-puts $report
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+# A driver whose output reaches no load (the clock tree's dummy loads) has no parasitics and needs none.
+with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
   puts "flat_timing: FAIL $corner could not read the parasitic annotation report"
   exit 1
 }
+set unannotated 0
+set loadless 0
+set reading 0
+foreach line [split $report "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} { set reading 1; continue }
+  if {[regexp {^Found \d+ partially} $line]} break
+  if {!$reading || [string trim $line] eq ""} continue
+  set pin [get_pins -quiet [string trim $line]]
+  if {$pin eq ""} {
+    puts "flat_timing: FAIL $corner cannot find the unannotated driver '[string trim $line]'"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr loadless
+  } else {
+    incr unannotated
+    if {$unannotated <= 20} { puts "flat_timing: no parasitics on [get_full_name $pin]" }
+  }
+}
+if {$loadless + $unannotated != $listed} {
+  puts "flat_timing: FAIL $corner read [expr {$loadless + $unannotated}] of $listed unannotated drivers"
+  exit 1
+}
+puts "flat_timing: $loadless drivers without loads, $unannotated with loads but without parasitics"
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "FIGURE flat_${corner}_instances_of_$block [llength $instances]"

@@ -12,63 +12,73 @@ credit-based streams on the north edge.
 
 ![routed tile](runs/tile_routed.png)
 
-The routed tile (139.6 x 69.8 um, run t10): token row slices in red, orange,
+The routed tile (139.6 x 69.8 um, run t12): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
-clock wires in white. The placed top (565.0 x 197.6 um) is in
-`runs/top_placed.png`.
+clock wires in white. The routed top (565.0 x 197.6 um, run p16, signal
+layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
+near row on M7 above the port windows.
 
 ## Targets and results
 
-The design is not signed off. The tile has been through a full `signoff run`
-with one check failing (IR drop); the top has not been routed to GDS, so no
-`signoff run` of the top has been made. Figures name the run and commit that
-made them. Figures that rest on the fake memories' typical-only view are
-estimates.
+The design is not signed off. Both levels have been routed to GDS and
+through a full `signoff run`: the tile (run t12) fails one check
+(`electrical`, a slew miss of 3 ps), the top (run p16) fails `electrical`,
+`slack` (hold at FF), `clocks` and `ir`, and its `drc` had not finished when
+these figures were taken. Every miss stands in `signoff/pending`. Figures
+name the run that made them; figures that rest on the fake memories'
+typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile: +17.4 ps at SS (`signoff`, after the ECO); top: -15.5 ps after its clock tree | t10 (1060c53), p11 |
-| clock, shift mode | 10 ns | tile: +3.65 ns setup, +3.0 ps hold (`signoff`); top: no hold miss after its shift-mode repair | t10, p10 |
-| hold | met at FF | tile +5.1 ps at FF, +3.0 ps at SS (`signoff`); top -0.8 ps after its clock tree | t10, p11 |
-| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff --early` judges them in CI | CI |
-| result output / result credit budgets | 410 ps / 450 ps | in the SDC; `signoff --early` judges them in CI | CI |
-| tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 61.1% after routing, 241 ports on the north edge | t10 |
-| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl`) | p12 |
-| SLVT share | at most 28% of cells | tile 0.50% routed, top 0.00% after its clock tree (`scripts/slvt_share.tcl`) | t10, p12 |
-| gated flops | at least 92% | tile 99.98% of 4,102 routed, top 99.35% of 1,835 after its clock tree (`scripts/gated_flops.tcl`) | t10, p12 |
+| clock, func mode | 909 ps at SS with OCV | tile +27.0 ps (`signoff`); top: setup met in `signoff` (hold below) | t12 (b87ac40), p16 (ca5e06a) |
+| clock, shift mode | 10 ns | tile and top: setup and hold met in `signoff` but for the top's FF hold miss below | t12, p16 |
+| hold | met at FF | tile +7.2 ps (`signoff`); top -6.2 ps at FF on 4 memory address pins (estimate: the memories' typical-only view) | t12, p16 |
+| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks | p16 |
+| tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
+| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p16 |
+| SLVT share | at most 28% of cells | tile 0.59%, top 0.00% (`scripts/slvt_share.tcl`, routed) | t12, p16 |
+| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t12, p16 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
-| idle power | at most 15% of full load | 2.5% (estimate: tiles only, placed netlist, no parasitics) | `scripts/power_ratio`, earlier session |
-| 2 of 8 rows power | at most 45% of full load | 31.6% (same estimate) | `scripts/power_ratio`, earlier session |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.87% VDD, 0.79% VSS (fails); top not measured | t10 |
-| mutants | 26 of 30, 14 of 20 | top 30/30 and 19/20; tile 29/30 and 14/20 | `signoff`, CI on 1060c53 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI on 1060c53 |
-| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed | t10 |
+| idle power | at most 15% of full load | 7.55% (estimate: top synthesis netlist without its clock tree, routed t10 tiles, no parasitics) | `scripts/power_ratio`, this session |
+| 2 of 8 rows power | at most 45% of full load | 36.72% (same estimate) | `scripts/power_ratio`, this session |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.45% VDD, 0.41% VSS; top 5.06% VDD, 5.69% VSS from bumps on its M9 straps (fails) | t12, p16 |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`) | t12, p16, CI |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
+| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: LVS passed, DRC not finished | t12, p16 |
+
+The top's power-ratio figures above come from a trial of the script's full
+mode on the top's synthesis netlist; the run on the final netlists with
+their parasitics has not been made.
 
 ## RTL freeze
 
-The RTL is frozen at commit cac3638, the RTL of runs t10 and p7 to p12. The
-runs so far call for floorplan and clock-tree changes, not RTL changes.
+The RTL is frozen at commit cac3638, the RTL of runs t10, t12 and p7 to p16.
+The runs so far call for floorplan, power-grid and clock-tree changes, not
+RTL changes.
 
 ## Open
 
-- Top routing. The top's global routing overflows (23,907, runs p10 to p13,
-  `runs/top_route.rst`) on the blocked layers over the near row of tiles,
-  while M7 there stays almost empty. Spreading the tile's ports over 55 um
-  instead of 20 um (runs t11 and p13) did not change it, so the cause is
-  open. Global routing may finish with overflow and detailed routing is
-  capped at three iterations, but no top run has reached GDS, so no top
-  `signoff run` exists and `make signoff` has not run end to end.
-- Tile IR drop: 0.87% against 0.5% (`signoff/pending`). The M5 straps must
-  come closer than 5.4 um, which also reruns the tile.
-- The top's clock tree lands the tiles 25 to 111 ps early at SS while they
-  are within 15 ps at FF, and its own registers spread by some 100 ps,
-  because the tree builder balances 50 clock gates and the tiles on one
-  macro tree. The worst top paths (-15.5 ps) end at the tiles' `op_valid`.
-- Flat timing across the hierarchy and the power figures on the final
-  netlists wait for a routed top; the power figures above are estimates
-  from an earlier session. On the top's clock-tree database the project's
-  checks give channels of 9.849 and 2.190 um, 99.35% of 1,835 flops gated
-  and 0.00% SLVT (run p12).
+- Tile `electrical`: 17 scan-enable pins at SS and 22 at FF reach a slew of
+  323 ps against 320 ps, on one net of 72 scan flops routed on M2 and M3. A
+  routed ECO that splits the net did not converge in detailed routing and
+  was stopped; the next attempt is to split the net before routing.
+- Top `ir`: 5.06% on VDD and 5.69% on VSS against 2.5%, worst in the strip
+  at the memories and the register tree's root, with the feed points as
+  16 um bumps on the M9 straps (`scripts/power_sources.py`). The strip's
+  M5 and M6 grid is the tile's old 5.4 um pattern.
+- Top `clocks`: the port registers spread by 108 ps at SS against 45 ps,
+  and 9 leaf clock pins reach 146 ps of slew at TT against 60 ps. The top's
+  50 clock gates and its registers still hang on one tree with the tiles.
+- Top `slack`: hold misses of up to 6.2 ps at FF on 4 scale-bank address pins.
+- Top `electrical`: 15 repeater outputs reach 342 ps of slew at SS against 320.
+- Flat timing across the hierarchy (`scripts/flat_timing.tcl`, p16 with
+  eight copies of t12, each level's sign-off netlist and SPEF): setup -9.9 ps
+  at SS from the feeder's `group_first` register to a row clock gate's enable
+  in `u_tile_1_3`, hold +18.5 ps at SS; setup +227.7 ps and hold -8.1 ps at
+  FF, the latter on the port path `wgt_valid`, where the flat session's port
+  budgets count from the mean arrival over all flops, the tiles' included.
+- The power ratio on the final netlists, the top's scan-shift simulation and
+  the top's `drc` had not finished when this was written.
 - Known mutant survivors: clock-gate enables and busy bits in the tile
   (power only), and `next_row_en` of an empty row. Results of `res_data` for
   empty-row slots are unspecified and not checked.
