@@ -222,7 +222,7 @@ Run p16 took the top from synthesis to GDS and its views on t12's views
 ``signoff run`` of p16 (``--record``, on a copy of t12's views) passed lock,
 size, structure, design, crossings, parasitics, corners, grid, equiv,
 exceptions, constrained, bench, sdc, placement, rtl, power, coverage,
-macros, gatesim, routing, lvs and mutants, and failed:
+macros, gatesim, routing, lvs, mutants, drc and goals, and failed:
 
 * ``electrical``: 15 pins over 320 ps of slew at SS, worst 342 ps at the
   outputs of the placement repeaters ``place4295`` and ``place4088``.
@@ -236,8 +236,10 @@ macros, gatesim, routing, lvs and mutants, and failed:
   buffer 1's memory, both in the strip near y = 170 um, against 2.5%, with the
   feed points of ``scripts/power_sources.py``.
 
-``drc`` had not finished when the misses were written into
-``signoff/pending``.
+``drc`` passed (the deck on 228 of the die's 1,140 windows, as the command
+samples them), and ``levels`` failed because the tile's own run (t12) fails
+``electrical``. The run's 18 figures are in ``runs/signoff.csv``: 235.1 mW at
+the workload, setup +3.7 ps, hold -6.2 ps, 282 mm of signal wire.
 
 The project's checks on the routed p16 top: gated flops 99.35% of 1,835,
 SLVT 0.00% of 10,444 cells, widest channel 9.849 um; on t12: gated flops

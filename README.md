@@ -22,9 +22,11 @@ near row on M7 above the port windows.
 
 The design is not signed off. Both levels have been routed to GDS and
 through a full `signoff run`: the tile (run t12) fails one check
-(`electrical`, a slew miss of 3 ps), the top (run p16) fails `electrical`,
-`slack` (hold at FF), `clocks` and `ir`, and its `drc` had not finished when
-these figures were taken. Every miss stands in `signoff/pending`. Figures
+(`electrical`, a slew miss of 3 ps); the top (run p16) passes 24 checks,
+`drc` among them, and fails `electrical`, `slack` (hold at FF), `clocks`,
+`ir`, and `levels` because the tile's run fails. Every miss stands in
+`signoff/pending`. The top's figures are in `runs/signoff.csv` (235.1 mW at
+the workload, setup +3.7 ps, hold -6.2 ps). Figures
 name the run that made them; figures that rest on the fake memories'
 typical-only view are estimates.
 
@@ -39,16 +41,12 @@ typical-only view are estimates.
 | SLVT share | at most 28% of cells | tile 0.59%, top 0.00% (`scripts/slvt_share.tcl`, routed) | t12, p16 |
 | gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t12, p16 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
-| idle power | at most 15% of full load | 7.55% (estimate: top synthesis netlist without its clock tree, routed t10 tiles, no parasitics) | `scripts/power_ratio`, this session |
-| 2 of 8 rows power | at most 45% of full load | 36.72% (same estimate) | `scripts/power_ratio`, this session |
+| idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF) | `scripts/power_ratio`, p16 and t12 |
+| 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.45% VDD, 0.41% VSS; top 5.06% VDD, 5.69% VSS from bumps on its M9 straps (fails) | t12, p16 |
 | mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`) | t12, p16, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
-| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: LVS passed, DRC not finished | t12, p16 |
-
-The top's power-ratio figures above come from a trial of the script's full
-mode on the top's synthesis netlist; the run on the final netlists with
-their parasitics has not been made.
+| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: DRC passed (228 of 1,140 windows, the command's sample), LVS passed | t12, p16 |
 
 ## RTL freeze
 
@@ -77,8 +75,10 @@ RTL changes.
   in `u_tile_1_3`, hold +18.5 ps at SS; setup +227.7 ps and hold -8.1 ps at
   FF, the latter on the port path `wgt_valid`, where the flat session's port
   budgets count from the mean arrival over all flops, the tiles' included.
-- The power ratio on the final netlists, the top's scan-shift simulation and
-  the top's `drc` had not finished when this was written.
+- The scan-shift simulation passed on both
+  final netlists: the tile's 2 chains of 2,051 flops, and the top's 17
+  chains (16 through the tiles, 1,835 strip flops in chain 16), 64 bits each
+  intact (`scripts/scan_shift`, p16 and t12).
 - Known mutant survivors: clock-gate enables and busy bits in the tile
   (power only), and `next_row_en` of an empty row. Results of `res_data` for
   empty-row slots are unspecified and not checked.
