@@ -333,6 +333,17 @@ sources it read.
      - 11,778 routed
      - 1,753 (standard cells, sign-off)
      - `top_route`_
+   * - t15
+     - tile
+     - GDS and sign-off, scan-enable nets split by place (commit f27465e)
+     - +14.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 44,256 routed
+     - 5,745 (cells)
+     - `tile_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

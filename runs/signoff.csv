@@ -22,15 +22,15 @@ pechora_tile,bench_macs_per_beat,256
 pechora_tile,bench_macs_per_cycle,240.5
 pechora_tile,bench_window_end_ns,1517.12
 pechora_tile,bench_window_start_ns,526.311
-pechora_tile,cell_area_um2,5724.2
+pechora_tile,cell_area_um2,5744.97
 pechora_tile,core_area_um2,9424.95
 pechora_tile,die_area_um2,9744.36
 pechora_tile,excepted_endpoints,0
 pechora_tile,exceptions,2
-pechora_tile,hold_slack_ns,0.006602
+pechora_tile,hold_slack_ns,0.006334
 pechora_tile,period_ns,0.909
-pechora_tile,power_mw,19.1573
-pechora_tile,setup_slack_ns,0.026682
+pechora_tile,power_mw,19.1957
+pechora_tile,setup_slack_ns,0.014203
 pechora_tile,synth_cells,44389
 pechora_tile,timed_endpoints,16586
-pechora_tile,wire_length_um,170613
+pechora_tile,wire_length_um,172869

@@ -246,6 +246,52 @@ and detailed-placement steps rerun on 4 threads in a scratch folder) it split
 71 nets with 126 buffers, and detailed placement legalised them (largest
 move 23.9 um). No tile run has been routed with it yet.
 
+Scan-enable groups (run t15)
+============================
+
+Run t15 is t13 with the placement stage's scan-enable split (commit
+f27465e), taken from placement to GDS and views on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - t13
+     - t15
+   * - placement, scan-enable split
+     - n/a
+     - 71 nets split, 126 BUFx4f
+   * - clock tree, after repair (setup / hold, ps)
+     - +12.2 / +9.8, 556 hold buffers
+     - -9.5 / +9.9, 548 hold buffers
+   * - global route, after repair
+     - +17.5 ps, 0 overflow, 107 hold buffers
+     - -9.8 ps on 7 endpoints, 0 overflow, 153 hold buffers
+   * - detailed route, violations by iteration
+     - 11,342, 1,177, 736, 18, 0 (95 min)
+     - 11,682, 1,127, 666, 10, 0 (84 min)
+   * - ECO
+     - none needed, +21.8 ps
+     - none needed, +12.6 ps
+   * - views, setup / hold (ps)
+     - SS +21.8 / +16.2, TT +128.1 / +14.4, FF +176.8 / +6.6
+     - SS +12.6 / +25.6, TT +121.4 / +16.3, FF +180.9 / +6.3
+
+The worst endpoint of the flow after the tree and after global routing is
+the scan enable of the tile's own clock gate (``u_tile_gate/u_icg/SE``),
+which the flow times because its SDC leaves ``scan_en`` free; sign-off's
+modes hold ``scan_en`` constant. The split's buffers also stand on that
+path. Leaving the clock gate's SE pin out of the split was not tried.
+
+``signoff run --record`` on t15 (3 cores, 43 min): **SIGNOFF PASS
+pechora_tile**, 26 checks passed (including drc, lvs, electrical, slack,
+ir, power, gatesim, mutants and coverage). Setup +14.2 ps, hold +6.3 ps,
+19.20 mW at the workload, cell area 5,745 um2, 172.9 mm of wire. The worst
+slew is now 272 ps at SS and 256 ps at FF against 320 ps, where t13 read
+333 ps at FF. On its sign-off database the project's checks read 99.98% of
+4,102 flops gated, 0.52% of 44,256 cells SLVT, and both scan chains
+(2,051 flops each) shifted 64 bits intact.
+
 Ports (run t11)
 ===============
 

@@ -12,7 +12,7 @@ credit-based streams on the north edge.
 
 ![routed tile](runs/tile_routed.png)
 
-The routed tile (139.6 x 69.8 um, run t13): token row slices in red, orange,
+The routed tile (139.6 x 69.8 um, run t15): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
 clock wires in white. The routed top (565.0 x 197.6 um, run p18e, signal
 layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
@@ -20,35 +20,32 @@ near row on M7 above the port windows.
 
 ## Targets and results
 
-The design is not signed off. Both levels have been routed to GDS and
-through a full `signoff run`. The tile (run t13) passes 25 checks and is
-open on `electrical` alone, a scan-enable slew of 333 ps against 320 ps at
-FF. The top (run p18e, on t13's views: run p18 and the ECO on its routed
-database) is open on three checks: `slack` (hold -0.8 ps at FF on one
-endpoint), `clocks` (two port registers 49 ps from the mean arrival against
-45.45 ps) and `levels` (the tile's own run is open). Its `electrical` and
-`ir` now pass; the run's verdict was FAIL only because their pending rows
-were still listed, and they are removed. Every miss stands in `signoff/pending`, and the recorded
+The tile is signed off: `signoff run` on run t15 printed SIGNOFF PASS
+pechora_tile (26 checks passed). The top is not signed off. Its last full
+`signoff run` (run p18e, on the views of the earlier tile run t13: run p18
+and the ECO on its routed database) is open on three checks: `slack` (hold
+-0.8 ps at FF on one endpoint), `clocks` (two port registers 49 ps from the
+mean arrival against 45.45 ps) and `levels` (t13 was open then). Every miss stands in `signoff/pending`, and the recorded
 figures are in `runs/signoff.csv`. Figures name the run that made them;
 figures that rest on the fake memories' typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +26.7 ps, top +6.3 ps (`signoff`) | t13 (b58ed63), p18e (6ab50c5) |
-| clock, shift mode | 10 ns | tile and top: setup met in `signoff`; hold as below | t13, p18e |
-| hold | met at FF | tile +6.6 ps (`signoff`); top -0.8 ps at FF on 1 of 6,054 endpoints, `u_drain.g_lane[0].value_q[15]` to `u_drain.res_data[0]` | t13, p18e |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +6.3 ps (`signoff`) | t15 (f27465e), p18e (6ab50c5) |
+| clock, shift mode | 10 ns | tile and top: setup met in `signoff`; hold as below | t15, p18e |
+| hold | met at FF | tile +6.3 ps (`signoff`); top -0.8 ps at FF on 1 of 6,054 endpoints, `u_drain.g_lane[0].value_q[15]` to `u_drain.res_data[0]` | t15, p18e |
 | stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks | p18e |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
 | top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p18e |
-| SLVT share | at most 28% of cells | tile 0.54% of 44,084, top 0.00% of 11,778 (`scripts/slvt_share.tcl`, routed) | t13, p18e |
-| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t13, p18e |
+| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,778 (`scripts/slvt_share.tcl`, routed) | t15, p18e |
+| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t15, p18e |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
 | idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF; not rerun on p18e) | `scripts/power_ratio`, p16 and t12 |
 | 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.45% VDD, 0.41% VSS; top 2.27% VDD, 1.90% VSS from bumps on its M9 straps | t13, p18e |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 29 of 30, 14 of 20) | t13, p18e, CI |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 2.27% VDD, 1.90% VSS from bumps on its M9 straps | t15, p18e |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 29 of 30, 14 of 20) | t15, p18e, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
-| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: DRC passed (258 rules), LVS passed | t13, p18e |
+| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: DRC passed (258 rules), LVS passed | t15, p18e |
 
 ## RTL freeze
 
@@ -58,16 +55,6 @@ RTL changes.
 
 ## Open
 
-- Tile `electrical`: at FF, 23 scan-enable pins on one net of 81 scan
-  flops in `u_input` reach 333 ps against 320 ps (run t13). The slew is the
-  M2 and M3 wire's, at least 30% above its global-route estimate. A slew ECO
-  that split the two scan-enable nets on the routed tile (run t14) stopped
-  in detailed routing with DRT-1231 on a pin it had not touched, and is not
-  in the project (`runs/tile_route.rst`). Since then the placement stage
-  splits every scan-enable net of more than 24 flops by place
-  (`flow/pechora_tile/scan_enable_groups.tcl`); on t13's global placement
-  that split 71 nets with 126 BUFx4f, legal after detailed placement. The
-  tile has not been routed with it yet.
 - Top `slack` (p18e): hold -0.8 ps at FF on one endpoint,
   `u_drain.res_data[0]`. The ECO (`flow/pechora_mme/eco.tcl`) repaired hold
   to +5 ps by its estimate; the rerouted wire took the rest.
@@ -76,7 +63,7 @@ RTL changes.
   arrive late, while the earliest, in `u_wgt_ingress` lane 1, stand at
   -44.5 ps (own count over sign-off's port register list at SS). Clock slew
   now passes.
-- Top `levels`: open while the tile's run is open.
+- Top `levels`: p18e was signed off against t13, which was open; t15 passes.
 - The top's ECO leaves its global routing to run whole, so the detailed
   router met 5,538 violations in its first pass and took 76 minutes, as
   long as the first routing; an ECO of a few cells costs the same.
