@@ -1,4 +1,4 @@
-# SLEW, TIMING AND CLOCK-LEAF ECO
+# SLEW, TIMING, CLOCK-LEAF AND PORT-REGISTER ECO
 # Run p18 met every slew limit at global routing, after route_repair.tcl, yet its final report read 22 pins
 # over the 320 ps limit, up to 383 ps: BUFx2 and BUFx3 repeaters in the strip that drive a tile input pair
 # 300 um away in the row. The routed wire of those nets is 30 to 50% slower than the global-route estimate
@@ -12,7 +12,8 @@
 # The changed cells are legalised with all others locked, and the wires of their nets are removed. Global
 # routing then runs whole, and the detailed router routes the nets that have no wire; from its fourth
 # iteration it may also rip up wires that it kept before. The result is the routed database that the final
-# stage reads.
+# stage reads. Before the repairs, two clock steps run: CLOCK LEAVES (clock slew) and PORT REGISTERS (the
+# spread of the port registers' clock arrivals).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if {$::env(ECO_STEP) eq "extract"} {
@@ -63,11 +64,17 @@ remove_fillers
 # that also reaches memory clock pins, or on a long one), and three of them, result registers, were also
 # the port registers furthest from the mean arrival (+47 to +50 ps against 45). Each leaf net with a flop
 # over clock_slew_target at either loaded corner gets a second buffer beside the first, fed from the same
-# net and placed at those flops' centre, and the flops move to it. Slews here are SS's, which run above TT's.
+# net, placed at those flops' centre, and the flops move to it. On the drain in run p18e that buffer stood
+# 80 um from its feeding net, whose new branch then made the rest of the drain's result registers 9 ps
+# later once routed, two of them past the port-register limit (+49 ps); the port-register step below
+# measures that. Placed beside the first buffer instead, the new buffer's own long wire read 172 ps of
+# slew at its flops by the estimate. Slews here are SS's, which run above TT's; the moved flops' slews are
+# reported after the estimate below.
 set clock_slew_target 60.0
 set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set extra_touched {}
 set slow_leaves [dict create]
+set slow_names [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set pin_name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
@@ -78,8 +85,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set net [$iterm getNet]
   utl::report "eco: $pin_name clock slew [format %.1f $slew] ps on [$net getName]"
   dict lappend slow_leaves [$net getName] $iterm
+  dict lappend slow_names [$net getName] $pin_name
 }
 set count 0
+set moved_flops {}
 dict for {net_name iterms} $slow_leaves {
   set net [$block findNet $net_name]
   set driver NULL
@@ -113,27 +122,297 @@ dict for {net_name iterms} $slow_leaves {
   $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
   $buffer setPlacementStatus PLACED
   lappend extra_touched $net_name [$parent getName] [$leaf getName]
+  lappend moved_flops {*}[dict get $slow_names $net_name]
   utl::report "eco: $name from [$parent getName] takes [llength $iterms] flops off $net_name"
 }
 # Instances and nets made in the database need the estimate again before the repair (EST-0104); the
-# extracted parasitics are then read once more over it.
-if {$count > 0} {
+# extracted parasitics are then read once more over it. Reading them leaves a net that the extraction does
+# not hold without wire, and a changed net with the wire of its old pins, so the changed clock nets are
+# then estimated one by one, with M5's wire as in the clock tree stage. In run p18e the ECO's second leaf
+# buffer on the drain's branch (clknet_3_0_0_u_drain.data_clk) made the branch's other leaf buffer 9.0 ps
+# later and its own input 23.5 ps later once routed; by this estimate 9.4 and 30.0 ps, by the platform's
+# clock wire 16.1 and 59.4 ps, and by the extraction of the old wire 0.
+proc eco_reestimate {net_names} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_DIR)/eco.spef
   }
+  set_wire_rc -clock -layer M5
+  foreach name [lsort -unique $net_names] {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} continue
+    set net [get_nets -quiet $name]
+    if {$net eq ""} { error "eco: no timing net for $name" }
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
 }
+if {$count > 0} {
+  eco_reestimate $extra_touched
+  foreach pin_name $moved_flops {
+    utl::report [format "eco: %s clock slew %.1f ps on its new leaf" $pin_name [get_property [get_pins $pin_name] slew_max]]
+  }
+}
+
+# PORT REGISTERS
+# Sign-off holds each port register's clock arrival within 45.45 ps of the mean over all port registers, at
+# each corner. In run p18e two drain result registers stood +49.0 ps from the mean at SS, at the end of the
+# drain's four buffer levels under its clock gate, and the weight-ingress lane 1 registers stood at -44.5 ps.
+# Port registers are those that a data path from an input port reaches, or from which one starts to an
+# output port. Arrivals are the slow corner's; in run p18e the three corners' offsets differed by under 1 ps.
+#
+# Late: a branch is made earlier by taking out one of the buffers in a chain above it, a buffer that drives
+# a single buffer or clock gate close by, as the clock tree stage's delay buffers do. Removing it moves every
+# register of the branch earlier by its delay and the mean by that delay's share of the port registers, and
+# the wire barely changes, so the new offsets are known before the change. A buffer stays where the worst
+# setup slack among the flops and macros below it is under its delay plus port_setup_keep. Of the others on
+# the latest register's clock path, the one chosen leaves the smallest score, if that improves on the score
+# before. The score is the largest of the latest offset, -port_early_target, and the earliest offset's
+# size less port_level_delay, since the early step below lifts registers under port_early_target by about
+# that much. Up to three rounds, while the latest register is over port_late_target.
+# Early: registers earlier than port_early_target move to a new buffer fed from their own leaf net and
+# placed at their centre, one level further down. Long new branches were tried first for the late
+# registers, a new buffer fed from two levels up; their wire made the rest of the branch later by the
+# estimate, which for such branches read twice the routed delay in run p18e, so the outcome was not known.
+set port_late_target 36.0
+set port_early_target -40.0
+set ::port_chain_reach 30.0
+set port_setup_keep 5.0
+set port_level_delay 22.0
+set port_level_cap 200
+
+proc eco_port_clock_pins {} {
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 5000 \
+                  -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell eq "" || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+    lappend pins [get_full_name $cell]/CLK
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 \
+                  -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} continue
+    if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+    lappend pins [get_full_name $cell]/CLK
+  }
+  return [lsort -unique $pins]
+}
+proc eco_arrivals {pins} {
+  set arrivals [dict create]
+  foreach name $pins { dict set arrivals $name [get_property [get_pins $name] arrival_max_rise] }
+  return $arrivals
+}
+proc eco_offsets {arrivals} {
+  set sum 0.0
+  foreach value [dict values $arrivals] { set sum [expr {$sum + $value}] }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  return [dict map {name value} $arrivals { expr {$value - $mean} }]
+}
+proc eco_spread {offsets} {
+  set values [lsort -real [dict values $offsets]]
+  return [format "%+.1f / %+.1f ps" [lindex $values end] [lindex $values 0]]
+}
+proc eco_report_extremes {offsets} {
+  set sorted [lsort -real -stride 2 -index 1 $offsets]
+  foreach {name offset} [concat [lrange $sorted 0 5] [lrange $sorted end-5 end]] {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    utl::report [format "eco:   %+.1f ps %s on %s" $offset $name [$net getName]]
+  }
+}
+# The buffers and clock gates on a clock pin's path, nearest first.
+proc eco_clock_path {pin_name} {
+  set path {}
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } else {
+      break
+    }
+    lappend path $inst
+    set net [$input getNet]
+  }
+  return $path
+}
+# A buffer that may come out: it drives one buffer or clock gate within port_chain_reach.
+proc eco_removable {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} { return 0 }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return 0 }
+  set load [[lindex $loads 0] getInst]
+  if {![regexp {^(BUF|ICG)} [[$load getMaster] getName]]} { return 0 }
+  lassign [$inst getLocation] x0 y0
+  lassign [$load getLocation] x1 y1
+  set reach [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {$reach <= $::port_chain_reach}]
+}
+
+# The worst setup slack at the data pins of the flops and macros that a clock buffer reaches.
+proc eco_subtree_setup {inst} {
+  set worst 1e9
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+        continue
+      }
+      if {[string match ICG* $master]} {
+        lappend nets [[$load findITerm GCLK] getNet]
+        continue
+      }
+      foreach data [$load getITerms] {
+        if {$data eq $iterm || ![$data isInputSignal] || [$data getNet] eq "NULL"} continue
+        if {[[$data getNet] getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [get_pins -quiet [$load getName]/[[$data getMTerm] getName]]
+        if {$pin eq ""} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+      }
+    }
+  }
+  return $worst
+}
+
+set port_pins [eco_port_clock_pins]
+if {[llength $port_pins] == 0} { error "eco: found no port registers" }
+set offsets [eco_offsets [eco_arrivals $port_pins]]
+utl::report "eco: [llength $port_pins] port registers, offsets from the mean clock arrival [eco_spread $offsets] at SS"
+eco_report_extremes $offsets
+
+# LATE BRANCHES
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [eco_arrivals $port_pins]
+  set offsets [eco_offsets $arrivals]
+  set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $offsets] 0]
+  if {[dict get $offsets $latest] <= $port_late_target} break
+  set paths [dict create]
+  foreach name $port_pins { dict set paths $name [eco_clock_path $name] }
+  set best ""
+  set best_worst 1e9
+  foreach inst [dict get $paths $latest] {
+    if {![eco_removable $inst]} continue
+    set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - \
+                     [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+    set setup [eco_subtree_setup $inst]
+    if {$setup < $delay + $port_setup_keep} {
+      utl::report [format "eco: %s (%.1f ps) stays, setup in its branch is %.1f ps" [$inst getName] $delay $setup]
+      continue
+    }
+    set trial [dict map {name value} $arrivals {
+      expr {[lsearch -exact [dict get $paths $name] $inst] >= 0 ? $value - $delay : $value}
+    }]
+    set trial_offsets [eco_offsets $trial]
+    set values [lsort -real [dict values $trial_offsets]]
+    set worst [expr {max([lindex $values end], -$port_early_target, -[lindex $values 0] - $port_level_delay)}]
+    utl::report [format "eco: without %s (%.1f ps) port registers would read %s" [$inst getName] $delay \
+      [eco_spread $trial_offsets]]
+    if {$worst < $best_worst} {
+      set best $inst
+      set best_worst $worst
+    }
+  }
+  set values [lsort -real [dict values $offsets]]
+  set now [expr {max([lindex $values end], -$port_early_target, -[lindex $values 0] - $port_level_delay)}]
+  if {$best eq "" || $best_worst >= $now} {
+    utl::report "eco: no buffer above $latest can come out to the registers' gain"
+    break
+  }
+  # The buffer's loads move to its input net, and the buffer and its output net are removed.
+  set input_net [[$best findITerm A] getNet]
+  set output_net [[$best findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  utl::report "eco: [$best getName] taken out of the clock path, [$output_net getName] joined to [$input_net getName]"
+  lappend extra_touched [$input_net getName]
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $output_net
+  eco_reestimate $extra_touched
+}
+
+# EARLY REGISTERS
+# Registers under port_early_target go one level down. Where the latest register is still over
+# port_late_target, further registers go down too, earliest first, up to port_level_cap in all and none
+# later than -20 ps, until a level's delay (port_level_delay, about a BUFx12f's) shared over all port
+# registers would move the mean by the excess.
+set offsets [eco_offsets [eco_arrivals $port_pins]]
+set sorted [lsort -real -stride 2 -index 1 $offsets]
+set excess [expr {[lindex $sorted end] - $port_late_target}]
+set early_groups [dict create]
+set taken 0
+foreach {name offset} $sorted {
+  set shift [expr {$taken * $port_level_delay / [llength $port_pins]}]
+  if {$offset >= $port_early_target && ($shift >= $excess || $offset > -20.0 || $taken >= $port_level_cap)} break
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  dict lappend early_groups [[$iterm getNet] getName] $iterm
+  incr taken
+}
+if {$taken > 0} {
+  utl::report [format "eco: %d port registers go one level down, latest %+.1f ps" $taken [lindex $sorted end]]
+}
+dict for {net_name iterms} $early_groups {
+  set leaf [$block findNet $net_name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name eco_clkbuf_$count
+  incr count
+  set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+  set new_leaf [odb::dbNet_create $block ${name}_net]
+  $new_leaf setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $new_leaf
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $new_leaf
+  }
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  lappend extra_touched $net_name [$new_leaf getName]
+  utl::report "eco: $name from $net_name takes [llength $iterms] early port registers"
+}
+if {[dict size $early_groups] > 0} {
+  eco_reestimate $extra_touched
+}
+set offsets [eco_offsets [eco_arrivals $port_pins]]
+utl::report "eco: port registers after the clock changes, offsets [eco_spread $offsets] at SS"
+eco_report_extremes $offsets
 
 repair_design_helper
 
 # TIMING
 # Sign-off of p18 read -4.2 ps of setup at SS on one endpoint and -13.6 ps of hold at FF on eight memory data
 # pins, where the flow's global-route estimate had left both above their margins. The routed paths are
-# repaired here by their extracted delays, to 5 ps over zero: the flow's 20 ps hold margin would rework
-# the many paths that the routed wire moved a little inside it. Pin swaps are left out, since they change a
-# net's pins without changing any instance, which is how the changed nets are found below.
+# repaired here by their extracted delays, setup to 5 ps over zero and hold to 10 ps: the flow's 20 ps hold
+# margin would rework the many paths that the routed wire moved a little inside it, and at 5 ps (run p18e)
+# one endpoint repaired to +5.4 ps by the estimate read -0.8 ps once its nets were routed. Pin swaps are left
+# out, since they change a net's pins without changing any instance, which is how the changed nets are found
+# below.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin 5 -skip_pin_swap -verbose
+repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
 
 # Changed: new instances, instances of another master, and removed ones. Their nets are routed again.
 set changed {}
@@ -181,6 +460,7 @@ utl::report "eco: after the repair, changed nets by estimate"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+utl::report "eco: port registers, offsets [eco_spread [eco_offsets [eco_arrivals $port_pins]]] at SS"
 
 # Global routing runs whole, in the flow's settings: the nets that kept their wires are left as they are by
 # the detailed router, which routes only those without. Incremental global routing, started before the
