@@ -410,9 +410,12 @@ repair_design_helper
 # margin would rework the many paths that the routed wire moved a little inside it, and at 5 ps (run p18e)
 # one endpoint repaired to +5.4 ps by the estimate read -0.8 ps once its nets were routed. Pin swaps are left
 # out, since they change a net's pins without changing any instance, which is how the changed nets are found
-# below.
-repair_timing -setup -setup_margin 5 -skip_pin_swap -verbose
+# below. In run p19 the setup repair removed three buffers and left u_drain.res_data[123]/D at 358 ps of slew
+# against 320 ps by the estimate, after repair_design had cleared every slew: buffers are now kept, and
+# repair_design runs once more after the timing repairs, as route_repair.tcl does at global routing.
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
+repair_design_helper
 
 # Changed: new instances, instances of another master, and removed ones. Their nets are routed again.
 set changed {}
