@@ -465,6 +465,47 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 utl::report "eco: port registers, offsets [eco_spread [eco_offsets [eco_arrivals $port_pins]]] at SS"
 
+# NEIGHBOURS
+# In run p19 the ECO's detailed routing stopped 16 minutes in with DRT-1231: the scan-enable pin of
+# u_feeder.g_act[0].act_q[17], a flop that the ECO had not changed, had no access point left, its net's
+# wire kept while changed cells had been placed around it. The wires of every net on a cell within
+# neighbour_reach of a changed cell, in its row or the rows above and below, are removed as well, so that
+# the router finds those pins' access again.
+set neighbour_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbour_nets {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $neighbour_reach}]
+  set x1 [expr {[$box xMax] + $neighbour_reach}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry left right other
+      if {$right < $x0 || $left > $x1} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend neighbour_nets [$net getName] }
+      }
+    }
+  }
+}
+set freed 0
+foreach name [lsort -unique $neighbour_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+}
+utl::report "eco: wires of $freed more nets removed around the changed cells"
+
 # Global routing runs whole, in the flow's settings: the nets that kept their wires are left as they are by
 # the detailed router, which routes only those without. Incremental global routing, started before the
 # repair, stopped inside repair_timing (GRT-0703).
