@@ -451,6 +451,17 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Changed cells keep two sites from their neighbours: in run p19, placed against them, they left the
+# scan-enable pin of u_feeder.g_act[0].act_q[17] without an access point, and the detailed router stopped
+# with DRT-1231 twice, the second time with the wires of all nets around the changed cells removed.
+set padded {}
+foreach inst $changed {
+  set cell [get_cells -quiet [$inst getName]]
+  if {$cell ne ""} { lappend padded $cell }
+}
+if {[llength $padded] > 0} {
+  set_placement_padding -instances $padded -left 2 -right 2
+}
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $held {
   $inst setPlacementStatus PLACED
