@@ -451,22 +451,10 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-# Changed cells keep two sites from their neighbours: in run p19, placed against them, they left the
-# scan-enable pin of u_feeder.g_act[0].act_q[17] without an access point, and the detailed router stopped
-# with DRT-1231 twice, the second time with the wires of all nets around the changed cells removed.
-set padded {}
-foreach inst $changed {
-  set cell [get_cells -quiet [$inst getName]]
-  if {$cell ne ""} { lappend padded $cell }
-}
-if {[llength $padded] > 0} {
-  set_placement_padding -instances $padded -left 2 -right 2
-}
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
@@ -476,47 +464,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 utl::report "eco: port registers, offsets [eco_spread [eco_offsets [eco_arrivals $port_pins]]] at SS"
 
-# NEIGHBOURS
-# In run p19 the ECO's detailed routing stopped 16 minutes in with DRT-1231: the scan-enable pin of
-# u_feeder.g_act[0].act_q[17], a flop that the ECO had not changed, had no access point left, its net's
-# wire kept while changed cells had been placed around it. The wires of every net on a cell within
-# neighbour_reach of a changed cell, in its row or the rows above and below, are removed as well, so that
-# the router finds those pins' access again.
-set neighbour_reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller] || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbour_nets {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $neighbour_reach}]
-  set x1 [expr {[$box xMax] + $neighbour_reach}]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-      lassign $entry left right other
-      if {$right < $x0 || $left > $x1} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend neighbour_nets [$net getName] }
-      }
-    }
-  }
-}
-set freed 0
-foreach name [lsort -unique $neighbour_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr freed
-  }
-}
-utl::report "eco: wires of $freed more nets removed around the changed cells"
-
 # Global routing runs whole, in the flow's settings: the nets that kept their wires are left as they are by
 # the detailed router, which routes only those without. Incremental global routing, started before the
 # repair, stopped inside repair_timing (GRT-0703).
@@ -524,4 +471,13 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(ECO_DIR)/eco_congestion.rpt
 source $::env(PRE_DETAIL_ROUTE_TCL)
 detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+
+# Fillers go in after detailed routing, as in the flow's own order. Run p19's ECO placed them before it, and
+# the router stopped three times with DRT-1231 on the scan-enable pin of u_feeder.g_act[0].act_q[17], an
+# unchanged flop, also with the wires around the changed cells removed and with the changed cells padded by
+# two sites; the kit's fill list holds DECAP cells, whose shapes the router sees beside the pins. The tile's
+# ECO of run t14 had stopped the same way with its fillers placed first.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 write_db $::env(ECO_OUT)
