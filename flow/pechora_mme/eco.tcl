@@ -9,10 +9,8 @@
 # Nets keep their extracted parasitics. Only the nets that the repairs change are estimated, by placement,
 # with the wire resistance and capacitance raised by est_scale each (their product by 1.56), so that a new
 # net is judged no better than the routed ones turned out, whose slew came 30 to 50% over the estimate.
-# The changed cells are legalised with all others locked, and the wires of their nets are removed. Global
-# routing then runs whole, and the detailed router routes the nets that have no wire; from its fourth
-# iteration it may also rip up wires that it kept before. The result is the routed database that the final
-# stage reads. Before the repairs, two clock steps run: CLOCK LEAVES (clock slew) and PORT REGISTERS (the
+# The changed cells are legalised with all others locked, and the whole design is routed again (ROUTING
+# below). The result is the routed database that the final stage reads. Before the repairs, two clock steps run: CLOCK LEAVES (clock slew) and PORT REGISTERS (the
 # spread of the port registers' clock arrivals).
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -464,19 +462,25 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 utl::report "eco: port registers, offsets [eco_spread [eco_offsets [eco_arrivals $port_pins]]] at SS"
 
-# Global routing runs whole, in the flow's settings: the nets that kept their wires are left as they are by
-# the detailed router, which routes only those without. Incremental global routing, started before the
-# repair, stopped inside repair_timing (GRT-0703).
+# ROUTING
+# Every signal and clock wire is removed, and global and detailed routing run whole, as in the route stage.
+# Routing only the changed nets among kept wires (run p18e) took as long, 76 minutes, and in run p19 the
+# detailed router stopped four times, 16 minutes in, with DRT-1231 on the scan-enable pin of
+# u_feeder.g_act[0].act_q[17], a flop whose cell, place, neighbours and nets the ECO had left as they
+# were: with the wires of the nets around the changed cells removed as well, with the changed cells padded
+# by two sites, and with the fillers placed after routing. The repairs above were judged on the extracted
+# wire; the new wire follows the same global routing and stays close to it. Incremental global routing,
+# started before the repair, stopped inside repair_timing (GRT-0703).
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_report_file $::env(ECO_DIR)/eco_congestion.rpt
 source $::env(PRE_DETAIL_ROUTE_TCL)
 detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
 
-# Fillers go in after detailed routing, as in the flow's own order. Run p19's ECO placed them before it, and
-# the router stopped three times with DRT-1231 on the scan-enable pin of u_feeder.g_act[0].act_q[17], an
-# unchanged flop, also with the wires around the changed cells removed and with the changed cells padded by
-# two sites; the kit's fill list holds DECAP cells, whose shapes the router sees beside the pins. The tile's
-# ECO of run t14 had stopped the same way with its fillers placed first.
+# Fillers go in after detailed routing, as in the flow's own order.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
