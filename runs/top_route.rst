@@ -419,3 +419,70 @@ cells, widest channel 9.849 um, scan shift of 17 chains intact.
 The top's library list holds LVT and RVT only, so an SLVT swap of the late
 leaf buffer is not available; pulling those registers in needs a new leaf
 buffer as above, and so another routing pass.
+
+Run p19: the top on t15's views
+===============================
+
+Run p19 (the top flow of commit 749a536, on the views of the signed-off tile
+run t15, 12 threads) took the top from synthesis through detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - notes
+   * - clock tree
+     - -1.1
+     - +13.2
+     - 154 hold buffers
+   * - global route
+     - +0.2
+     - n/a
+     - 0 overflow, 311 mm of wire, 255 hold buffers
+   * - detailed route
+     - n/a
+     - n/a
+     - 3,631, 326, 234, 7, 3, 3, 0 violations in 73 minutes
+
+The routed-database ECO (``flow/pechora_mme/eco.tcl``) was then reworked to
+close p18e's two misses, the hold miss left by rerouting and the port
+registers' clock spread:
+
+* Commit 07f1841 adds a port-register step. From the extracted clock
+  arrivals of the 524 port registers (sign-off's list: the strip's flops on
+  port paths), a register later than the mean has a single-fanout delay
+  buffer above its branch removed where the branch's setup slack allows
+  the buffer's delay plus 5 ps; registers more than 40 ps early move one
+  level down the tree, and up to 200 registers move to shift the mean, none
+  of them to less than 20 ps early. Nets whose wires the ECO changed get new
+  estimates one by one after the SPEF is read (``set_wire_rc -clock -layer
+  M5`` for clock nets), since ``read_spef`` leaves new nets with no wire and
+  changed nets with their old one. The hold margin went from 5 to 10 ps,
+  for the 4 to 6 ps that a tile's hold loses in flat timing.
+* Attempt 1 (07f1841) was stopped: the setup repair removed three buffers,
+  and ``u_drain.res_data[123]/D`` then read 358 ps of slew by the estimate.
+  Commit 01aa659 keeps buffers in the setup repair
+  (``-skip_buffer_removal``) and runs the slew repair again after the hold
+  repair.
+* Attempts 2 to 5 (01aa659; 7397ed4, which freed the wires of 1,179 nets
+  on cells next to changed ones; 8d579f9, which padded changed cells by two
+  sites; 30bb2e6, which placed fillers only after detailed routing) each
+  stopped in detailed routing, some 16 minutes in, with DRT-1231 (no access
+  point) on ``u_feeder.g_act[0].act_q[17]$_DFF_P_/SE``. That flop, its
+  place, its neighbours and its nets were the same as in the routed
+  database, where it had routed. Padding and neighbour freeing were taken
+  out again.
+* Attempt 6 (commit 63c3899) destroys every signal and clock wire after the
+  repairs and routes the design whole, as the route stage does. By the
+  estimate: setup +7.1 ps, hold +3.9 ps (``u_tile_0_1/scan_in[1]`` could not
+  be repaired to 10 ps), no pin over 320 ps of slew, port registers between
+  -22.5 and +25.4 ps of the mean (the step moved none), 156 cells new or
+  changed and 24 flops on 5 new clock leaves. Detailed routing passed:
+  4,153, 379, 241, 2, 1, 1, 0 violations in about 47 minutes.
+
+The final stage of attempt 6 was running when the machine that held the
+build was replaced, and its build folder was lost with it. p19 has no
+final database, views or sign-off run; the ECO of commit 63c3899 has been
+run through detailed routing only.
