@@ -1,5 +1,92 @@
 `timescale 1ns/1ps
 
+// GATE PROBES
+// A probe is bound into every clock gate cell and reports the rising edges of the gates that the
+// checks below follow. The gates are told apart by instance path, which reads the same in the RTL
+// and in a flattened netlist of it.
+package pechora_tile_tb_gates;
+
+  typedef enum int {OTHER, TILE, CONTEXT, ENTRY, INPUT_ROW, WEIGHT, DECODE_ROW, ALIGN_ROW} gate_kind_t;
+
+  localparam int KINDS = 8;
+  localparam int MAX_INDEX = 16;
+
+  localparam string NAMES [KINDS] = '{"other", "tile", "context", "entry", "T0 row", "T0 weight", "T1 row",
+                                      "T2 row"};
+
+  int found [KINDS][MAX_INDEX];
+  bit rose [KINDS][MAX_INDEX];
+
+  function automatic int find(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int index_after(string text, string part);
+    int at;
+    int value;
+    at = find(text, part);
+    if (at < 0)
+      return -1;
+    value = 0;
+    for (int i = at + part.len(); i < text.len() && text[i] >= "0" && text[i] <= "9"; i++)
+      value = 10 * value + (text[i] - "0");
+    return value;
+  endfunction
+
+  task automatic classify(string path, output gate_kind_t kind, output int index);
+    kind = OTHER;
+    index = 0;
+    if (find(path, ".dut.u_tile_gate.") >= 0) begin
+      kind = TILE;
+    end else if (find(path, ".dut.u_context.u_context_gate.") >= 0) begin
+      kind = CONTEXT;
+    end else if (find(path, ".dut.u_accumulator.g_entry[") >= 0) begin
+      kind = ENTRY;
+      index = index_after(path, ".dut.u_accumulator.g_entry[");
+    end else if (find(path, ".dut.u_input.u_weight_gate.") >= 0) begin
+      kind = WEIGHT;
+    end else if (find(path, ".dut.u_input.g_row[") >= 0) begin
+      kind = INPUT_ROW;
+      index = index_after(path, ".dut.u_input.g_row[");
+    end else if (find(path, "].u_decode.u_row_gate.") >= 0) begin
+      kind = DECODE_ROW;
+      index = index_after(path, ".dut.g_row[");
+    end else if (find(path, "].u_align.u_row_gate.") >= 0) begin
+      kind = ALIGN_ROW;
+      index = index_after(path, ".dut.g_row[");
+    end
+    if (index < 0 || index >= MAX_INDEX)
+      kind = OTHER;
+  endtask
+
+endpackage
+
+module pechora_tile_tb_probe (
+  input logic gated_clk
+);
+
+  import pechora_tile_tb_gates::*;
+
+  gate_kind_t kind;
+  int         index;
+
+  initial begin
+    classify($sformatf("%m"), kind, index);
+    if (kind != OTHER)
+      found[kind][index]++;
+  end
+
+  always @(posedge gated_clk)
+    if (kind != OTHER)
+      rose[kind][index] = 1'b1;
+
+endmodule
+
+bind ICGx2_ASAP7_75t_R pechora_tile_tb_probe u_probe (.gated_clk(GCLK));
+
 module pechora_tile_tb;
 
   import pechora_pkg::*;
@@ -18,6 +105,17 @@ module pechora_tile_tb;
   // in the first cycle with rst_n high (cycle 0) is dropped and one in cycle 1 starts a pass.
   // The vectors hold rst_n low in cycles 0 and 1, so outputs are judged from cycle 2.
   localparam int FIRST_CHECKED_CYCLE = 2;
+
+  // Gate timing follows the pipeline of the specification. A beat at the ports in cycle c is in
+  // the T0 registers from edge c + 1 and reaches T3, where the handoff and the group context are
+  // loaded, at edge c + 4. Entry i is read from edge c + 5 + i and written at most 10 cycles later.
+  // Once no beat or reset has come for IDLE_CYCLES, the last write-back is over and the busy bit
+  // and the gate latch have had a cycle each, so the tile clock must be stopped.
+  localparam int HANDOFF_EDGE = 4;
+  localparam int WRITE_BOUND = 10;
+  localparam int WRITES_DONE = HANDOFF_EDGE + ENTRIES + WRITE_BOUND;
+  localparam int IDLE_CYCLES = WRITES_DONE + 2;
+  localparam int HISTORY = MAX_CYCLES + DRAIN_CYCLES;
 
   // VECTOR FIELDS
   localparam int ACT_AT = 0;
@@ -109,6 +207,17 @@ module pechora_tile_tb;
   int pulses_checked = 0;
   int values_checked = 0;
   int resets_seen = 0;
+  int gate_cycles_checked = 0;
+  int entry_writes_checked = 0;
+  int idle_cycles_checked = 0;
+
+  // INPUT HISTORY
+  bit                 rst_n_at [HISTORY];
+  bit                 valid_at [HISTORY];
+  logic [3:0]         row_en_at [HISTORY];
+  bit                 pass_start_at [HISTORY];
+  bit                 group_last_at [HISTORY];
+  logic [ENTRIES-1:0] written [HISTORY];             // entries written, by handoff cycle
 
   bit slot_busy [SLOTS];
   int slot_cycle [SLOTS];
@@ -259,6 +368,141 @@ module pechora_tile_tb;
       slot_busy[slot] = 1'b0;
   endtask
 
+  // GATE CHECK
+  function automatic bit rst_n_in(int at);
+    return at >= 0 && rst_n_at[at];
+  endfunction
+
+  function automatic bit valid_in(int at);
+    return at >= 0 && valid_at[at];
+  endfunction
+
+  // A beat of cycle at is taken at edge at + 1 when rst_n was high in the cycle before, and the
+  // registers loaded at edge at + edges still hold it when no reset has acted in between.
+  function automatic bit reaches(int at, int edges);
+    if (!valid_in(at))
+      return 1'b0;
+    for (int earlier = at - 1; earlier <= at + edges - 2; earlier++)
+      if (!rst_n_in(earlier))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit handoff_in(int at);
+    return reaches(at, 1) && group_last_at[at];
+  endfunction
+
+  task automatic expect_gate(string name, bit expected, bit opened);
+    if (opened && !expected)
+      mismatch($sformatf("%s clock gate open, expected closed", name));
+    else if (!opened && expected)
+      mismatch($sformatf("%s clock gate closed, expected open", name));
+  endtask
+
+  task automatic check_gates_found();
+    import pechora_tile_tb_gates::*;
+    int wanted [KINDS];
+    wanted[TILE] = 1;
+    wanted[CONTEXT] = 1;
+    wanted[ENTRY] = ENTRIES;
+    wanted[INPUT_ROW] = 4;
+    wanted[WEIGHT] = 1;
+    wanted[DECODE_ROW] = 4;
+    wanted[ALIGN_ROW] = 4;
+    for (int kind = 1; kind < KINDS; kind++)
+      for (int index = 0; index < MAX_INDEX; index++)
+        if (found[kind][index] != (index < wanted[kind] ? 1 : 0))
+          fail($sformatf("clock gate %s[%0d] found %0d times in the tile", NAMES[kind], index,
+                         found[kind][index]));
+  endtask
+
+  // Edge m is the rising edge that begins cycle m. A reset in cycle a acts from edge a + 2.
+  task automatic check_gates();
+    import pechora_tile_tb_gates::*;
+    int  m;
+    int  handoff;
+    int  row;
+    bit  quiet;
+    m = cycle;
+    if (m == 0)
+      check_gates_found();
+
+    if (m >= FIRST_CHECKED_CYCLE) begin
+      gate_cycles_checked++;
+
+      // tile clock: opened by reset and op_valid, closed when idle
+      if (!rst_n_in(m - 2))
+        expect_gate("tile (in reset)", 1'b1, rose[TILE][0]);
+      if (valid_in(m - 1))
+        expect_gate("tile (op_valid high)", 1'b1, rose[TILE][0]);
+      quiet = 1'b1;
+      for (int at = m - IDLE_CYCLES; at < m; at++)
+        if (valid_in(at) || !rst_n_in(at))
+          quiet = 1'b0;
+      if (quiet) begin
+        idle_cycles_checked++;
+        expect_gate("tile (idle)", 1'b0, rose[TILE][0]);
+      end
+
+      // group context: loaded with the handoff, open in reset
+      expect_gate("context", !rst_n_in(m - 2) || (reaches(m - HANDOFF_EDGE, HANDOFF_EDGE - 1) &&
+                  group_last_at[m - HANDOFF_EDGE]), rose[CONTEXT][0]);
+
+      // T0 rows and weights, on beats that the tile takes
+      if (reaches(m - 1, 1)) begin
+        for (row = 0; row < 4; row++)
+          expect_gate($sformatf("T0 row %0d", row), row_en_at[m - 1][row] || pass_start_at[m - 1],
+                      rose[INPUT_ROW][row]);
+        expect_gate("T0 weight", row_en_at[m - 1] != 4'd0, rose[WEIGHT][0]);
+      end
+
+      // T1 and T2 rows
+      for (row = 0; row < 4; row++) begin
+        expect_gate($sformatf("T1 row %0d", row), reaches(m - 2, 1) && row_en_at[m - 2][row],
+                    rose[DECODE_ROW][row]);
+        expect_gate($sformatf("T2 row %0d", row), reaches(m - 3, 2) && row_en_at[m - 3][row],
+                    rose[ALIGN_ROW][row]);
+      end
+    end
+
+    // accumulator entries: written once per group within their window, never for an empty row
+    if (m > FIRST_CHECKED_CYCLE) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (!rose[ENTRY][entry])
+          continue;
+        handoff = -1;
+        for (int at = m - HANDOFF_EDGE - 1 - entry - WRITE_BOUND; at <= m - HANDOFF_EDGE - 2 - entry; at++)
+          if (handoff_in(at))
+            handoff = at;
+        if (handoff < 0)
+          mismatch($sformatf("accumulator entry %0d written with no group due", entry));
+        else if (!row_en_at[handoff][entry / COLS])
+          mismatch($sformatf("accumulator entry %0d of an empty row written (group-last beat in cycle %0d)",
+                             entry, handoff));
+        else if (written[handoff][entry])
+          mismatch($sformatf("accumulator entry %0d written twice (group-last beat in cycle %0d)", entry, handoff));
+        else begin
+          written[handoff][entry] = 1'b1;
+          entry_writes_checked++;
+        end
+      end
+    end
+    handoff = m - WRITES_DONE;
+    if (handoff_in(handoff)) begin
+      quiet = 1'b1;
+      for (int at = handoff; at < m; at++)
+        if (!rst_n_in(at))
+          quiet = 1'b0;
+      for (int entry = 0; quiet && entry < ENTRIES; entry++)
+        if (row_en_at[handoff][entry / COLS] && !written[handoff][entry])
+          mismatch($sformatf("accumulator entry %0d not written (group-last beat in cycle %0d)", entry, handoff));
+    end
+
+    for (int kind = 0; kind < KINDS; kind++)
+      for (int index = 0; index < MAX_INDEX; index++)
+        rose[kind][index] = 1'b0;
+  endtask
+
   // STIMULUS
   task automatic apply(logic [VECTOR_BITS-1:0] vector);
     rst_n = vector[RST_N_AT];
@@ -280,6 +524,12 @@ module pechora_tile_tb;
       if (rst_n_before || cycle == 0)
         resets_seen++;
     end
+    rst_n_at[cycle] = rst_n;
+    valid_at[cycle] = op_valid;
+    row_en_at[cycle] = op_row_en;
+    pass_start_at[cycle] = op_pass_first && op_group_first;
+    group_last_at[cycle] = op_group_last;
+    written[cycle] = '0;
     rst_n_before = rst_n;
   endtask
 
@@ -297,6 +547,7 @@ module pechora_tile_tb;
     for (cycle = 0; !failed && cycle < cycle_count + DRAIN_CYCLES; cycle++) begin
       @(negedge clk);
       check_outputs();
+      check_gates();
       apply(cycle < cycle_count ? vectors[cycle] : idle_vector);
     end
 
@@ -312,6 +563,8 @@ module pechora_tile_tb;
     if (!failed) begin
       $display("run %s: %0d cycles, %0d resets, %0d pass ends, %0d res_valid pulses, %0d values checked",
                test_name, cycle_count, resets_seen, pass_end_count, pulses_checked, values_checked);
+      $display("run %s: clock gates checked in %0d cycles (%0d idle), %0d accumulator writes checked",
+               test_name, gate_cycles_checked, idle_cycles_checked, entry_writes_checked);
       $display("BENCH PASS");
       $finish;
     end
