@@ -695,6 +695,21 @@ the same model (``tests/cases/tile/``). Its runs check the exact
        followed by a whole checked pass. ``res_valid`` is 0 from the second
        cycle after ``rst_n`` is first low at the tile.
 
+In every run the tile bench also follows the clock gates of the tile, through
+a probe bound into each gate cell, and checks the gating of section Tile in
+every cycle:
+
+* The tile clock runs in reset and in every cycle after ``op_valid`` is high,
+  and it is stopped once 32 cycles have passed with no beat and no reset.
+* The group context loads with each handoff and in reset, and at no other
+  time.
+* The T0 activation registers of a row load on every beat of an enabled row
+  and on the first beat of a pass, the T0 weights only while some row is
+  enabled, and the T1 and T2 registers of a row only for its enabled beats.
+* Each accumulator entry of an enabled row is written exactly once per group,
+  at most 10 cycles after its read, and an entry of an empty row is never
+  written.
+
 The bench runs are two-state (Verilator). A separate short four-state run
 (Icarus) checks that no control output is unknown after reset, and a scan
 shift simulation runs through every chain.
