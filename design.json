@@ -57,6 +57,7 @@
       "+test=idle",
       "+test=partial",
       "+test=special",
+      "+test=bitwalk",
       "+test=groups",
       "+test=masks",
       "+test=misframe",

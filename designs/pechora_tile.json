@@ -58,6 +58,7 @@
       "+test=idle",
       "+test=partial",
       "+test=special",
+      "+test=bitwalk",
       "+test=groups",
       "+test=masks",
       "+test=misframe",

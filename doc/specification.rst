@@ -637,11 +637,23 @@ compares every result beat and the final ``err_framing``. The runs are:
      - Four K = 1024 passes with mask 0x03 (2 of 8 rows).
    * - ``+test=special``
      - NaN operands, scale 255, scales 0 and 254, +inf plus -inf, E4M3
-       subnormal and zero codes, 448, exact cancellation, -0. The last four
-       passes put one grid of events into all eight tiles: accumulate
+       subnormal and zero codes, 448, exact cancellation, -0. Four grid
+       passes then put one set of events into all eight tiles: accumulate
        overflow to exponent 255 with and without a rounding carry,
        infinities of both signs, NaN plus infinity, flush to +0 and -0, and
-       promotion at exponents 0, 1, 254 and 255.
+       promotion at exponents 0, 1, 254 and 255. A fifth grid pass adds
+       values just off half an ulp, where only the adder's sticky bit
+       decides the rounding, with the accumulator as the larger and as the
+       smaller operand, and then takes the large part away again so that
+       the rounding shows in BF16. The last four passes put a NaN weight in
+       every column and then a NaN activation in every token, on the even
+       element of a beat in one pass and on the odd element in the other.
+   * - ``+test=bitwalk``
+     - 58 single-group passes in which every entry holds one product of
+       shift 0 to 28. Its group sum then has at most 8 significant bits and
+       reaches BF16 exactly, so every bit of the 44-bit sum from the shift
+       up shows in the result. Each entry takes every shift once with each
+       sign.
    * - ``+test=groups``
      - A G = 256 pass, single-group passes after longer ones, scales that
        differ every group, and G = 2 with token scales 127 then 128 and all

@@ -896,6 +896,7 @@ module pechora_mme_tb;
       "workload":     test_back_to_back("workload", 1'b1, 1'b1);
       "partial":      test_back_to_back("partial", 1'b1, 1'b0);
       "special":      test_back_to_back("special", 1'b0, 1'b0);
+      "bitwalk":      test_back_to_back("bitwalk", 1'b0, 1'b0);
       "groups":       test_back_to_back("groups", 1'b0, 1'b0);
       "masks":        test_back_to_back("masks", 1'b0, 1'b0);
       "idle":         test_idle();

@@ -418,6 +418,10 @@ def negative(weights):
     return tuple(-value for value in weights)
 
 
+def scaled(weights, factor):
+    return tuple(factor * value for value in weights)
+
+
 ALL_ONES = (256, 0, Fraction(-1, 16), 0)            # 2^16 - 2^-8, 24 ones
 ROUNDS_UP = (256, 0, 0, Fraction(-1, 8))            # 2^16 - 2^-9, a tie that carries into 2^16
 HALF_ULP = (0, 0, 0, Fraction(1, 8))                # 2^-9, half an ulp of ALL_ONES
@@ -537,6 +541,48 @@ def special_tile_scales(rng):
     return grid
 
 
+def special_tile_sticky(rng):
+    grid = TileGridPass(rng, 3, 0xFF)
+    early = (151, 127, 151)
+    late = (127, 151, 151)
+    for g in range(3):
+        grid.local_scales(g, [early[g], late[g], early[g], late[g]], [127] * 4)
+
+    # 2^8 is half an ulp of 2^32, and the 2^-12 beside it only reaches the adder's sticky bit.
+    # Group 2 takes the large value away again, so the rounding of the sum shows in BF16.
+    above = (1, 0, 0, Fraction(1, 64))                  # 2^8 + 2^-12
+    below = (Fraction(-1, 2), 0, 0, Fraction(-1, 64))   # -(2^7 + 2^-12)
+    half = (1, 0, 0, 0)                                 # 2^8, and 2^32 at scale 151
+    larger = (Fraction(3, 2), 0, 0, 0)
+    patterns = [(half, above, 0x4400), (half, below, 0xC380), (half, half, 0x0000), (larger, above, 0x4400)]
+
+    # The large value comes first in rows 0 and 2 and second in rows 1 and 3. Rows 2 and 3 are negated.
+    for row in range(4):
+        sign = -1 if row >= 2 else 1
+        for column, (large, small, expected) in enumerate(patterns):
+            groups = [small, large] if row % 2 else [large, small]
+            per_group = [scaled(weights, sign) for weights in groups] + [scaled(large, -sign)]
+            grid.local_entry(row, column, per_group, (expected ^ 0x8000) if sign < 0 and expected else expected)
+    return grid
+
+
+# Every element belongs to one token's four, so a NaN meets a zero code in the other seven rows.
+def special_nan_weights(rng, parity):
+    nans = DiagonalPass(rng, 1, 0xFF)
+    for c in range(pm.COLUMNS):
+        nans.columns[c][2 * rng.randrange(pm.GROUP_BEATS) + (c + parity) % 2] = rng.choice([0x7F, 0xFF])
+    nans.expected = {(t, c): 0x7FC0 for t in range(pm.TOKENS) for c in range(pm.COLUMNS)}
+    return nans
+
+
+def special_nan_activations(rng, parity):
+    nans = DiagonalPass(rng, 1, 0xFF)
+    for t in range(pm.TOKENS):
+        nans.tokens[t][2 * rng.randrange(pm.GROUP_BEATS) + (t + parity) % 2] = rng.choice([0x7F, 0xFF])
+    nans.expected = {(t, c): 0x7FC0 for t in range(pm.TOKENS) for c in range(pm.COLUMNS)}
+    return nans
+
+
 # PER-TILE EVENTS
 # The model's events do not say which tile saw them, and the tiles' adders are separate instances.
 PROMOTE_TILE_EVENTS = ["scale_nan", "scale_0", "scale_254", "flush_at_0", "flush_carry_into_0", "flush_below_0",
@@ -649,6 +695,47 @@ def tile_events(passes):
     return seen
 
 
+# BIT WALK
+WALK_SHIFTS = 29                                    # product shifts ea + ew - 2 from 0 to 28
+
+
+def bf16_exact(value):
+    magnitude = abs(value)
+    exponent = pm.floor_log2(magnitude)
+    significand = magnitude / Fraction(2) ** exponent * 128
+    if significand.denominator != 1 or not 1 <= exponent + 127 <= 254:
+        raise ValueError("%s is not a normal BF16 value" % value)
+    return (0x8000 if value < 0 else 0) | (exponent + 127) << 7 | (int(significand) - 128)
+
+
+def bitwalk_pass(rng, sweep, index):
+    """Each entry holds one product P 2^s, so its 44-bit group sum has at most 8 significant bits.
+
+    BF16 then holds the sum exactly, and every bit of the sum from bit s up reaches the result. Over a
+    sweep each entry takes every shift once, with the sign flipped in the second sweep.
+    """
+    walk = DiagonalPass(rng, 1, 0xFF)
+    walk.token_scales[0] = [rng.randrange(120, 135) for _ in range(pm.TOKENS)]
+    walk.column_scales[0] = [rng.randrange(120, 135) for _ in range(pm.COLUMNS)]
+    for t in range(pm.TOKENS):
+        for c in range(pm.COLUMNS):
+            shift = (index + 7 * t + 3 * c) % WALK_SHIFTS
+            sign = (sweep + t + c) % 2
+            slot = 2 if shift < 14 else 1           # activation 9/512 (exponent 1) or 448 (exponent 15)
+            act_code = walk.tokens[t][4 * t + slot]
+            exponent = shift + 2 - (act_code >> 3 & 0xF)
+            mantissa = rng.randrange(7 if exponent == 15 else 8)
+            codes = [rng.choice(ZERO_CODES) for _ in range(4)]
+            codes[slot] = sign << 7 | exponent << 3 | mantissa
+            walk.set_weights(t, c, 0, codes)
+
+            units = (8 + (act_code & 7)) * (8 + mantissa) << shift
+            value = Fraction(-units if sign else units, 1 << 18)
+            value *= Fraction(2) ** (walk.token_scales[0][t] + walk.column_scales[0][c] - 254)
+            walk.expected[(t, c)] = bf16_exact(value)
+    return walk
+
+
 # CASES
 class Case:
     """With halted set, passes holds only the passes read completely before the halt."""
@@ -677,7 +764,9 @@ def case_special():
     rng = random.Random(1003)
     passes = [special_operands(rng), special_accumulation(rng), special_largest(rng), special_masked(rng),
               special_zero_codes(rng), special_tile_overflow(rng), special_tile_underflow(rng),
-              special_tile_scales(rng), special_tile_exponents(rng)]
+              special_tile_scales(rng), special_tile_exponents(rng), special_tile_sticky(rng)]
+    passes += [special_nan_weights(rng, parity) for parity in range(2)]
+    passes += [special_nan_activations(rng, parity) for parity in range(2)]
     events = ["operand_nan", "nan_times_zero", "scale_nan", "subnormal_flushed", "max_product", "sum_cancel",
               "promote_tie_even", "promote_tie_up", "promote_carry", "promote_flush", "promote_overflow",
               "first_group_negzero", "acc_nan", "acc_inf_minus_inf", "acc_inf_plus_finite", "acc_overflow",
@@ -685,6 +774,11 @@ def case_special():
               "drain_tie", "drain_overflow", "drain_nan", "drain_negzero", "masked_lane"]
     per_tile = ["promote_" + e for e in PROMOTE_TILE_EVENTS] + ["add_" + e for e in ADD_TILE_EVENTS]
     return Case(passes, events=events, tile_events=per_tile)
+
+
+def case_bitwalk():
+    rng = random.Random(1012)
+    return Case([bitwalk_pass(rng, sweep, index) for sweep in range(2) for index in range(WALK_SHIFTS)])
 
 
 def case_groups():
@@ -825,6 +919,7 @@ CASES = {
     "workload": case_workload,
     "partial": case_partial,
     "special": case_special,
+    "bitwalk": case_bitwalk,
     "groups": case_groups,
     "masks": case_masks,
     "misframe": case_misframe,
