@@ -43,7 +43,7 @@ figures that rest on the fake memories' typical-only view are estimates.
 | idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF; not rerun on p18e) | `scripts/power_ratio`, p16 and t12 |
 | 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 2.27% VDD, 1.90% VSS from bumps on its M9 straps | t15, p18e |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 29 of 30, 14 of 20) | t15, p18e, CI |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 29 of 30, 14 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t15, p18e, CI; own bench at 0e93526 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
 | DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: DRC passed (258 rules), LVS passed | t15, p18e |
 
@@ -86,6 +86,16 @@ RTL changes.
   p18e and t13).
 - `scripts/power_ratio` (idle and two-row power) was not rerun on p18e; its
   figures are p16's.
+- The tile's control mutants miss the release bar by its own bench: the top
+  bench alone catches 12 of 20 (bar 14) and 27 of 30 over all modules
+  (`signoff run signoff/pechora_tile.toml`, bench at 0e93526). The seven
+  control mutants that only the tile bench catches change the tile's coarse
+  clock gate or busy bit, the zero load of an empty row, the order of the
+  accumulator slots, or flags that a reset of 16 cycles or the next handoff
+  clears, and so never reach the top's ports. The three over all modules
+  are the tile's lost reset (its work in flight ends before the first beat
+  after a reset), the zero load of an empty row, and the promotion of an
+  empty row 0 (the drain sends +0 for it).
 - Known mutant survivors: clock-gate enables and busy bits in the tile
   (power only), and `next_row_en` of an empty row. Results of `res_data` for
   empty-row slots are unspecified and not checked.
