@@ -344,6 +344,17 @@ sources it read.
      - 44,256 routed
      - 5,745 (cells)
      - `tile_route`_
+   * - t16
+     - tile
+     - t15 rebuilt from an empty build (commit 18bcf39); sign-off
+     - +14.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 44,256 routed
+     - 5,745 (cells)
+     - `tile_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

@@ -292,6 +292,18 @@ slew is now 272 ps at SS and 256 ps at FF against 320 ps, where t13 read
 4,102 flops gated, 0.52% of 44,256 cells SLVT, and both scan chains
 (2,051 flops each) shifted 64 bits intact.
 
+Run t16 is t15's flow rebuilt from an empty build folder (``make tile-views``
+at commit 18bcf39, whose tile flow inputs equal f27465e's, 8 threads, 2 h 15
+min to the views). Every stage repeated t15, and the detailed router met
+11,682, 1,127, 666, 10, 0 violations again.
+``signoff run --record`` on t16 (3 cores, 43 min) printed **SIGNOFF PASS
+pechora_tile** with the same figures as t15 (setup +14.2 ps, hold +6.3 ps,
+19.196 mW, 5,745 um2, 172.9 mm), so ``runs/signoff.csv`` did not change. The
+testbenches of 0e93526 raised the tile's mutant counts to 30 of 30 and 19 of
+20 (t15: 29 of 30, 14 of 20). The project's checks on t16's sign-off database
+read as on t15: 99.98% of 4,102 flops gated, 0.52% of 44,256 cells SLVT, and
+both chains of 2,051 flops shifted 64 bits intact.
+
 Ports (run t11)
 ===============
 
