@@ -12,7 +12,7 @@ credit-based streams on the north edge.
 
 ![routed tile](runs/tile_routed.png)
 
-The routed tile (139.6 x 69.8 um, run t15): token row slices in red, orange,
+The routed tile (139.6 x 69.8 um, runs t15 and t16): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
 clock wires in white. The routed top (565.0 x 197.6 um, run p18e, signal
 layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
@@ -21,7 +21,8 @@ near row on M7 above the port windows.
 ## Targets and results
 
 The tile is signed off: `signoff run` on run t15 printed SIGNOFF PASS
-pechora_tile (26 checks passed). The top is not signed off. Its last full
+pechora_tile (26 checks passed), and again on run t16, the same flow rebuilt
+from an empty build folder, with the same figures. The top is not signed off. Its last full
 `signoff run` (run p18e, on the views of the earlier tile run t13: run p18
 and the ECO on its routed database) is open on three checks: `slack` (hold
 -0.8 ps at FF on one endpoint), `clocks` (two port registers 49 ps from the
@@ -31,7 +32,7 @@ figures that rest on the fake memories' typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +6.3 ps (`signoff`) | t15 (f27465e), p18e (6ab50c5) |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +6.3 ps (`signoff`) | t15 (f27465e), t16 (18bcf39), p18e (6ab50c5) |
 | clock, shift mode | 10 ns | tile and top: setup met in `signoff`; hold as below | t15, p18e |
 | hold | met at FF | tile +6.3 ps (`signoff`); top -0.8 ps at FF on 1 of 6,054 endpoints, `u_drain.g_lane[0].value_q[15]` to `u_drain.res_data[0]` | t15, p18e |
 | stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks | p18e |
@@ -43,7 +44,7 @@ figures that rest on the fake memories' typical-only view are estimates.
 | idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF; not rerun on p18e) | `scripts/power_ratio`, p16 and t12 |
 | 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 2.27% VDD, 1.90% VSS from bumps on its M9 straps | t15, p18e |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 29 of 30, 14 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t15, p18e, CI; own bench at 0e93526 |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20 in CI). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t16 (18bcf39), p18e, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
 | DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: DRC passed (258 rules), LVS passed | t15, p18e |
 
@@ -63,7 +64,8 @@ RTL changes.
   arrive late, while the earliest, in `u_wgt_ingress` lane 1, stand at
   -44.5 ps (own count over sign-off's port register list at SS). Clock slew
   now passes.
-- Top `levels`: p18e was signed off against t13, which was open; t15 passes.
+- Top `levels`: p18e was signed off against t13, which was open; t15 and
+  t16 pass.
 - The top's ECO leaves its global routing to run whole, so the detailed
   router met 5,538 violations in its first pass and took 76 minutes, as
   long as the first routing; an ECO of a few cells costs the same.
