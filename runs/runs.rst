@@ -355,6 +355,28 @@ sources it read.
      - 44,256 routed
      - 5,745 (cells)
      - `tile_route`_
+   * - p19
+     - top
+     - detailed route on t15's views (commit 749a536); ECO attempts, build lost
+     - +0.2 (global route)
+     - 0
+     - n/a
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+     - `top_route`_
+   * - p20
+     - top
+     - p19 rebuilt from an empty build on t16's views, ECO of 63c3899 (commit 18bcf39); sign-off of slack, clocks, electrical and levels
+     - +11.5 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

@@ -486,3 +486,52 @@ The final stage of attempt 6 was running when the machine that held the
 build was replaced, and its build folder was lost with it. p19 has no
 final database, views or sign-off run; the ECO of commit 63c3899 has been
 run through detailed routing only.
+
+Run p20: p19 rebuilt, ECO to GDS
+================================
+
+Run p20 is p19's top flow rebuilt from an empty build folder (``make
+top-views TOP_CORES=12`` at commit 18bcf39, whose top flow inputs equal
+63c3899's) on the views of tile run t16, which equal t15's. Every stage
+repeated p19: clock tree -1.05 / +13.17 ps, detailed route 3,631, 326, 234,
+7, 3, 3, 0 violations. The ECO of commit 63c3899 repeated attempt 6 of p19
+(156 cells new or resized, 29 flops moved to 5 new clock leaves, port
+registers within -22.5 and +25.4 ps of the mean by its estimate), and its
+whole reroute met 4,153, 379, 241, 2, 1, 1, 0 violations in 67 minutes. The
+final stage wrote the GDS in 6 minutes. Synthesis to global route took 28
+minutes.
+
+``signoff run --only slack,clocks,electrical,levels`` on p20 (``--out
+build/signoff/p20_quick``, 13 cores, 4 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - p18e (full run)
+     - p20
+   * - slack
+     - setup +6.3 ps, hold -0.8 ps at FF
+     - setup +11.5 ps, hold +6.5 ps: passed
+   * - clocks
+     - port registers spread by 49.0 to 49.8 ps
+     - passed (limit 45.45 ps)
+   * - electrical
+     - passed
+     - 7 pins over 320 ps of slew at SS, up to 333.3 ps
+   * - levels
+     - t13 open
+     - passed (t16)
+
+The slew misses are strip repeaters (``place4165/Y`` 333.3 ps,
+``place4215/Y`` 326.0 ps, five more under 324 ps) that drive a far tile
+row's inputs. The ECO read 27 pins over 320 ps before its repair, up to
+384.4 ps, and none after it by its estimate; the whole reroute changed the
+wire of those long nets. The final report of the flow reads the same seven
+pins. The pending rows of ``slack`` and ``clocks`` are removed and
+``electrical`` is listed.
+
+Not run on p20: the full ``signoff run`` (drc, lvs, power, ir, gatesim and
+the rest), the top's views (they were being written when work stopped),
+and the project's checks (flat timing, power ratio, scan shift, gated flops,
+SLVT share, channel widths).

@@ -14,7 +14,7 @@ credit-based streams on the north edge.
 
 The routed tile (139.6 x 69.8 um, runs t15 and t16): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
-clock wires in white. The routed top (565.0 x 197.6 um, run p18e, signal
+clock wires in white. The routed top (565.0 x 197.6 um, run p20, signal
 layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
 near row on M7 above the port windows.
 
@@ -22,19 +22,22 @@ near row on M7 above the port windows.
 
 The tile is signed off: `signoff run` on run t15 printed SIGNOFF PASS
 pechora_tile (26 checks passed), and again on run t16, the same flow rebuilt
-from an empty build folder, with the same figures. The top is not signed off. Its last full
-`signoff run` (run p18e, on the views of the earlier tile run t13: run p18
-and the ECO on its routed database) is open on three checks: `slack` (hold
--0.8 ps at FF on one endpoint), `clocks` (two port registers 49 ps from the
-mean arrival against 45.45 ps) and `levels` (t13 was open then). Every miss stands in `signoff/pending`, and the recorded
+from an empty build folder, with the same figures. The top is not signed
+off. Its last full `signoff run` (run p18e, on the views of the earlier
+tile run t13) was open on `slack`, `clocks` and `levels`. Run p20 (the top
+rebuilt from an empty build on t16's views, with the reworked routed-database
+ECO) passes `slack`, `clocks` and `levels` in `signoff run --only
+slack,clocks,electrical,levels` and is open on `electrical` (7 strip
+repeaters up to 333.3 ps of slew against 320 ps). The full `signoff run` on
+p20 has not been made. Every miss stands in `signoff/pending`, and the recorded
 figures are in `runs/signoff.csv`. Figures name the run that made them;
 figures that rest on the fake memories' typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +6.3 ps (`signoff`) | t15 (f27465e), t16 (18bcf39), p18e (6ab50c5) |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps (`signoff`), top +11.5 ps (`signoff --only slack`) | t15 (f27465e), t16 (18bcf39), p20 (18bcf39) |
 | clock, shift mode | 10 ns | tile and top: setup met in `signoff`; hold as below | t15, p18e |
-| hold | met at FF | tile +6.3 ps (`signoff`); top -0.8 ps at FF on 1 of 6,054 endpoints, `u_drain.g_lane[0].value_q[15]` to `u_drain.res_data[0]` | t15, p18e |
+| hold | met at FF | tile +6.3 ps (`signoff`); top +6.5 ps (`signoff --only slack`) | t16, p20 |
 | stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks | p18e |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
 | top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p18e |
@@ -50,28 +53,32 @@ figures that rest on the fake memories' typical-only view are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit cac3638, the RTL of runs t10 to t13 and p7 to p17.
+The RTL is frozen at commit cac3638, the RTL of runs t10 to t16 and p7 to p20.
 The runs so far call for floorplan, power-grid and clock-tree changes, not
 RTL changes.
 
 ## Open
 
-- Top `slack` (p18e): hold -0.8 ps at FF on one endpoint,
-  `u_drain.res_data[0]`. The ECO (`flow/pechora_mme/eco.tcl`) repaired hold
-  to +5 ps by its estimate; the rerouted wire took the rest.
-- Top `clocks` (p18e): port registers spread by 49.0 ps at SS, 49.8 ps at
-  TT and 49.2 ps at FF against 45.45 ps: `u_drain.res_data[64]` and `[65]`
-  arrive late, while the earliest, in `u_wgt_ingress` lane 1, stand at
-  -44.5 ps (own count over sign-off's port register list at SS). Clock slew
-  now passes.
-- Top `levels`: p18e was signed off against t13, which was open; t15 and
-  t16 pass.
-- The top's ECO leaves its global routing to run whole, so the detailed
-  router met 5,538 violations in its first pass and took 76 minutes, as
-  long as the first routing; an ECO of a few cells costs the same.
-- `make signoff` has not yet run as one command from an empty build: the
-  tile and top runs above were made by its stage targets and `signoff run`
-  separately.
+- Top `electrical` (p20): 7 pins over 320 ps of slew at SS, up to
+  333.3 ps at `place4165/Y`, strip repeaters that drive a far tile row's
+  inputs. The routed-database ECO (`flow/pechora_mme/eco.tcl`) read 384.4 ps
+  before its repair and none over 320 ps by its estimate after it; the
+  whole reroute that follows changes the wire of those long nets. A second
+  slew repair on the rerouted database, or a larger margin on nets that
+  cross to the far row, is the next step.
+- The full `signoff run` on p20 (drc, lvs, power, ir, gatesim and the rest)
+  has not been made; p20 was checked with `signoff run --only
+  slack,clocks,electrical,levels`. Its hand-off views were being written
+  when work stopped.
+- The top's ECO destroys every signal and clock wire after its repairs and
+  routes the design whole, because an incremental route stopped with
+  DRT-1231 on an unchanged flop (run p19, `runs/top_route.rst`). On p20 the
+  detailed router met 4,153, 379, 241, 2, 1, 1, 0 violations in 67 minutes,
+  as long as the first routing.
+- `make signoff` has not yet run as one command. Runs t16 and p20 rebuilt
+  both levels from an empty build folder through its stage targets, and the
+  tile's `signoff run` passed, but the top's full run and `make checks` on
+  p20 were not made.
 - Flat timing across the hierarchy (`scripts/flat_timing.tcl`, p18e with
   eight copies of t13, each level's sign-off netlist and SPEF): at FF, hold
   -3.3 ps from `u_feeder.g_wgt[0].wgt_q[58]` into
@@ -86,8 +93,9 @@ RTL changes.
   chains of 2,051 flops, and the top's 17 chains (16 through the tiles,
   1,835 strip flops in chain 16), 64 bits each intact (`scripts/scan_shift`,
   p18e and t13).
-- `scripts/power_ratio` (idle and two-row power) was not rerun on p18e; its
-  figures are p16's.
+- `scripts/power_ratio` (idle and two-row power) was not rerun on p18e or
+  p20; its figures are p16's. Flat timing and the top's scan shift above
+  were not rerun on p20 either.
 - The tile's control mutants miss the release bar by its own bench: the top
   bench alone catches 12 of 20 (bar 14) and 27 of 30 over all modules
   (`signoff run signoff/pechora_tile.toml`, bench at 0e93526). The seven
@@ -98,9 +106,13 @@ RTL changes.
   are the tile's lost reset (its work in flight ends before the first beat
   after a reset), the zero load of an empty row, and the promotion of an
   empty row 0 (the drain sends +0 for it).
-- Known mutant survivors: clock-gate enables and busy bits in the tile
-  (power only), and `next_row_en` of an empty row. Results of `res_data` for
-  empty-row slots are unspecified and not checked.
+- Known mutant survivors: in the tile, `context_load` stuck at 0 in the
+  update of `next_column`, which shows only when two handoffs come less than
+  16 cycles apart, which the interface rules out; at the top, the busy
+  term `|stage_live` of one tile stuck at 1, which only keeps its clock on.
+  The tile bench's clock-gate checks reach inside the tile through probes
+  bound into the gate cells, so they count as an extra bench only. Results
+  of `res_data` for empty-row slots are unspecified and not checked.
 
 ## Layout of the repository
 
