@@ -40,9 +40,9 @@ figures that rest on the fake memories' typical-only view are estimates.
 | hold | met at FF | tile +6.3 ps (`signoff`); top +6.5 ps (`signoff --only slack`) | t16, p20 |
 | stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks | p18e |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
-| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p18e |
-| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,778 (`scripts/slvt_share.tcl`, routed) | t15, p18e |
-| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t15, p18e |
+| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p18e, p20 |
+| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,474 (`scripts/slvt_share.tcl`, routed) | t16, p20 |
+| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t16, p20 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
 | idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF; not rerun on p18e) | `scripts/power_ratio`, p16 and t12 |
 | 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
@@ -68,8 +68,8 @@ RTL changes.
   cross to the far row, is the next step.
 - The full `signoff run` on p20 (drc, lvs, power, ir, gatesim and the rest)
   has not been made; p20 was checked with `signoff run --only
-  slack,clocks,electrical,levels`. Its hand-off views were being written
-  when work stopped.
+  slack,clocks,electrical,levels`. Its hand-off views (LEF, Liberty at SS,
+  TT and FF, SPEF, netlist, GDS) were written by `make top-views`.
 - The top's ECO destroys every signal and clock wire after its repairs and
   routes the design whole, because an incremental route stopped with
   DRT-1231 on an unchanged flop (run p19, `runs/top_route.rst`). On p20 the
