@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 JOBS ?= 8
+# For example SIGNOFF_FLAGS=--record, which writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all check placed-views ci-flow ci-checks model-check cases-check lock bench-tile bench-top early-tile early-top \
         signoff signoff-tile signoff-top views clean
@@ -63,8 +65,8 @@ early-top: placed-views
 # when an earlier one fails, and the target fails at the end if any of them did.
 signoff: tile-views tile-routed-picture top-views
 	@status=0; \
-	signoff run signoff/pechora_tile.toml -j $(JOBS) || status=1; \
-	signoff run signoff/pechora_mme.toml -j $(JOBS) || status=1; \
+	signoff run signoff/pechora_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pechora_mme.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -36,6 +36,11 @@ check-scan-shift:
 check-power-ratio:
 	scripts/power_ratio $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_OUT)/parasitics/SS.spef $(CHECK_TILE_OUT)/parasitics/SS.spef
 
+# Both corners run, each in a session of its own, and the target fails at the end if either did.
 check-flat-timing:
-	FLAT_CORNER=SS FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_BLOCK_OUT=$(CHECK_TILE_OUT) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl || { echo "checks: flat_timing failed at SS"; exit 1; }
-	FLAT_CORNER=FF FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_BLOCK_OUT=$(CHECK_TILE_OUT) sta -no_splash -threads 1 -exit scripts/flat_timing.tcl || { echo "checks: flat_timing failed at FF"; exit 1; }
+	@status=0; \
+	for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_TOP_OUT=$(CHECK_TOP_OUT) FLAT_BLOCK_OUT=$(CHECK_TILE_OUT) \
+	    sta -no_splash -threads 1 -exit scripts/flat_timing.tcl || { echo "checks: flat_timing failed at $$corner"; status=1; }; \
+	done; \
+	exit $$status

@@ -36,7 +36,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/pechora_mme/cts_pre.tcl flow/pechora_m
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/pechora_mme/route_layers.tcl flow/route_repair.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/pechora_mme/route_detail.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/pechora_mme/eco.tcl
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco flow/pechora_mme/layer_rc.tcl $(TOP_TILE_VIEWS)/pechora_tile.gds
+TOP_SWAP_INPUTS = $(TOP_STAMPS)/eco flow/pechora_mme/slew_swap.tcl
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/swap flow/pechora_mme/layer_rc.tcl $(TOP_TILE_VIEWS)/pechora_tile.gds
 
 # CONTENT STAMPS
 # A stage runs again only when the hash over its inputs' contents differs from its stamp. The stamp of one
@@ -54,7 +55,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-swap top-final top-views
 
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -75,21 +76,34 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The slew ECO reads the filled database of the route stage and writes the routed database that the final
-# stage reads (eco.tcl), so that a rerun starts again from the router's result.
+# The slew ECO reads the filled database of the route stage and writes the routed database 5_4_eco.odb
+# (eco.tcl), so that a rerun starts again from the router's result. The slew swap reads that and writes the
+# routed database that the final stage reads (slew_swap.tcl).
 TOP_ECO_DIR = $(TOP_RESULTS)/eco
 TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/eco.tcl ECO_DIR=$(TOP_ECO_DIR) \
               ECO_SOURCE=$(TOP_RESULTS)/5_3_fillcell.odb
 
 TOP_ECO_COMMANDS = rm -rf $(TOP_ECO_DIR) && \
   $(TOP_ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && \
-  $(TOP_ECO_RUN) ECO_STEP=repair ECO_SDC=$(TOP_RESULTS)/5_route.sdc ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+  $(TOP_ECO_RUN) ECO_STEP=repair ECO_SDC=$(TOP_RESULTS)/5_route.sdc ECO_OUT=$(TOP_RESULTS)/5_4_eco.odb \
     RUN_LOG_NAME_STEM=5_4_eco
 
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),,$(TOP_ECO_COMMANDS))
 
-top-final: top-eco
+TOP_SWAP_DIR = $(TOP_RESULTS)/swap
+TOP_SWAP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/slew_swap.tcl SWAP_DIR=$(TOP_SWAP_DIR) \
+               SWAP_SOURCE=$(TOP_RESULTS)/5_4_eco.odb
+
+TOP_SWAP_COMMANDS = rm -rf $(TOP_SWAP_DIR) && \
+  $(TOP_SWAP_RUN) SWAP_STEP=extract RUN_LOG_NAME_STEM=5_5_swap_extract && \
+  $(TOP_SWAP_RUN) SWAP_STEP=swap SWAP_SDC=$(TOP_RESULTS)/5_route.sdc SWAP_OUT=$(TOP_RESULTS)/5_route.odb \
+    RUN_LOG_NAME_STEM=5_5_swap
+
+top-swap: top-eco
+	$(call top_stage,swap,$(TOP_SWAP_INPUTS),,$(TOP_SWAP_COMMANDS))
+
+top-final: top-swap
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # VIEWS
