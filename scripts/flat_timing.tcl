@@ -57,9 +57,57 @@ source $sdc_file
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
+# SCOPE
+# The port budgets count from the register nearest the mean clock arrival over the layout's registers. In
+# the flat session that mean takes in the tiles' flops as well, which put the reference 99 ps later than in
+# the top's own sign-off (runs p18e and p20), where the tiles are views and only the top's registers count.
+# Every port register stands in the top's strip, so the top's sign-off times each port path whole, against
+# the right reference. Here the judged paths are those between registers and memories, across the tile
+# boundary and inside each copy; paths from input ports or to output ports are reported and not judged.
+set memories [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
+# The memories' clock pins by their views' names: clk on the RAMs, rclk and wclk on the register files.
+set memory_clocks {}
+foreach memory $memories {
+  set clocks [get_pins -quiet -of_objects $memory -filter "name =~ *clk"]
+  if {[llength $clocks] == 0} {
+    puts "flat_timing: FAIL $corner no clock pin on the memory [get_full_name $memory]"
+    exit 1
+  }
+  lappend memory_clocks {*}$clocks
+}
+set starts [concat [all_registers -clock_pins] $memory_clocks]
+if {[llength $starts] == 0} {
+  puts "flat_timing: FAIL $corner no register clock pin"
+  exit 1
+}
+set outputs [dict create]
+foreach port [all_outputs] { dict set outputs [get_full_name $port] 1 }
+# The worst path from a register or memory to an endpoint that is no output port, and that path's slack.
+proc flat_worst_internal {side starts outputs} {
+  foreach path [find_timing_paths -from $starts -path_delay $side -group_path_count 5000 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_property $path endpoint]
+    if {[dict exists $outputs [get_full_name $end]]} continue
+    return $path
+  }
+  return ""
+}
+
 # REPORT
-report_checks -path_delay max -format full_clock_expanded -digits 1
-report_checks -path_delay min -format full_clock_expanded -digits 1
+set judged {}
+foreach side {max min} {
+  set path [flat_worst_internal $side $starts $outputs]
+  if {$path eq ""} {
+    puts "flat_timing: FAIL $corner no $side path between registers"
+    exit 1
+  }
+  report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay $side \
+    -format full_clock_expanded -digits 1
+  dict set judged $side [get_property $path slack]
+}
+puts "flat_timing: port paths, not judged here (reference register differs from sign-off's):"
+report_checks -path_delay max -from [all_inputs] -digits 1 -format end
+report_checks -path_delay max -to [all_outputs] -digits 1 -format end
 # A driver whose output reaches no load (the clock tree's dummy loads) has no parasitics and needs none.
 with_output_to_variable report { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
@@ -91,8 +139,11 @@ if {$loadless + $unannotated != $listed} {
   exit 1
 }
 puts "flat_timing: $loadless drivers without loads, $unannotated with loads but without parasitics"
-set setup [worst_slack -max]
-set hold [worst_slack -min]
+set setup [dict get $judged max]
+set hold [dict get $judged min]
+set port_setup [worst_slack -max]
+set port_hold [worst_slack -min]
+puts "flat_timing: all paths, port paths included: setup [format %.1f $port_setup] ps, hold [format %.1f $port_hold] ps"
 puts "FIGURE flat_${corner}_instances_of_$block [llength $instances]"
 puts "FIGURE flat_${corner}_setup_slack_ps [format %.1f $setup]"
 puts "FIGURE flat_${corner}_hold_slack_ps [format %.1f $hold]"
