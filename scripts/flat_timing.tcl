@@ -101,9 +101,11 @@ foreach side {max min} {
     puts "flat_timing: FAIL $corner no $side path between registers"
     exit 1
   }
-  report_checks -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay $side \
-    -format full_clock_expanded -digits 1
+  # A path object lives only until the next search: its slack and ends are taken before the report.
   dict set judged $side [get_property $path slack]
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  report_checks -from $start -to $end -path_delay $side -format full_clock_expanded -digits 1
 }
 puts "flat_timing: port paths, not judged here (reference register differs from sign-off's):"
 report_checks -path_delay max -from [all_inputs] -digits 1 -format end

@@ -14,46 +14,45 @@ credit-based streams on the north edge.
 
 The routed tile (139.6 x 69.8 um, runs t15 and t16): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
-clock wires in white. The routed top (565.0 x 197.6 um, run p20, signal
-layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
+clock wires in white. The routed top (565.0 x 197.6 um, runs p20 and p21,
+signal layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
 near row on M7 above the port windows.
 
 ## Targets and results
 
-The tile is signed off: `signoff run` on run t15 printed SIGNOFF PASS
-pechora_tile (26 checks passed), and again on run t16, the same flow rebuilt
-from an empty build folder, with the same figures. The top is not signed
-off. Its last full `signoff run` (run p18e, on the views of the earlier
-tile run t13) was open on `slack`, `clocks` and `levels`. Run p20 (the top
-rebuilt from an empty build on t16's views, with the reworked routed-database
-ECO) passes `slack`, `clocks` and `levels` in `signoff run --only
-slack,clocks,electrical,levels` and is open on `electrical` (7 strip
-repeaters up to 333.3 ps of slew against 320 ps). The full `signoff run` on
-p20 has not been made. Every miss stands in `signoff/pending`, and the recorded
-figures are in `runs/signoff.csv`. Figures name the run that made them;
+Both levels are signed off. `make signoff` at commit 5171ba9 (run p21 of
+the top on the views of tile run t16) printed SIGNOFF PASS pechora_tile (26
+checks passed) and SIGNOFF PASS pechora_mme (29 checks passed), and then
+ran the project's checks (`make checks`) on both levels' sign-off outputs.
+The tile's figures are those of runs t15 and t16. The top's run p21 is p20
+(the top rebuilt from an empty build on t16's views, with the
+routed-database ECO) with a slew swap on the routed database that gives 27
+strip repeaters their LVT twins, which share their layout. The recorded
+figures are in `runs/signoff.csv`; misses of the project's own checks stand
+in `signoff/pending`. Figures name the run that made them;
 figures that rest on the fake memories' typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps (`signoff`), top +11.5 ps (`signoff --only slack`) | t15 (f27465e), t16 (18bcf39), p20 (18bcf39) |
-| clock, shift mode | 10 ns | tile and top: setup met in `signoff`; hold as below | t15, p18e |
-| hold | met at FF | tile +6.3 ps (`signoff`); top +6.5 ps (`signoff --only slack`) | t16, p20 |
-| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks | p18e |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +11.5 ps (`signoff`) | t15 (f27465e), t16 (18bcf39), p21 (5171ba9) |
+| clock, shift mode | 10 ns | top +7.51 ns at SS (`signoff`); tile met in `signoff`; hold as below | t16, p21 |
+| hold | met at FF | tile +6.3 ps, top +6.5 ps (`signoff`) | t16, p21 |
+| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 19.9 ps of the mean clock arrival (limit 45.45 ps) | p21 |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
-| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p18e, p20 |
-| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,474 (`scripts/slvt_share.tcl`, routed) | t16, p20 |
-| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t16, p20 |
+| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p21 |
+| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,474 (`scripts/slvt_share.tcl`, routed) | t16, p21 |
+| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t16, p21 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
 | idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF; not rerun on p18e) | `scripts/power_ratio`, p16 and t12 |
 | 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 2.27% VDD, 1.90% VSS from bumps on its M9 straps | t15, p18e |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20 in CI). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t16 (18bcf39), p18e, CI |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 1.95% (12.3 mV, worse rail) from bumps on its M9 straps | t15, p21 |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t16 (18bcf39), p21, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
-| DRC, LVS | no class beyond a stock block's | tile: 0 violations, LVS (metal traced to pins) passed; top: DRC passed (258 rules), LVS passed | t15, p18e |
+| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS (metal traced to pins) passed at both | t16, p21 |
 
 ## RTL freeze
 
-The RTL is frozen at commit cac3638, the RTL of runs t10 to t16 and p7 to p20.
+The RTL is frozen at commit cac3638, the RTL of runs t10 to t16 and p7 to p21.
 The runs so far call for floorplan, power-grid and clock-tree changes, not
 RTL changes.
 
@@ -150,10 +149,10 @@ Other targets:
 |---|---|
 | `make tile-place`, `make tile-cts`, `make tile-route`, `make tile-final` | tile stages |
 | `make tile-eco`, `make tile-views` | the tile's setup ECO, then its GDS, LEF, Liberty (SS, TT, FF), SPEF, netlist and SDC |
-| `make top-synth` ... `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | top stages; `top-grt` stops after global routing, for judging a run; `top-eco` repairs slew, timing and slow clock leaves on the routed database |
+| `make top-synth` ... `make top-grt`, `make top-route`, `make top-eco`, `make top-swap`, `make top-final` | top stages; `top-grt` stops after global routing, for judging a run; `top-eco` repairs slew, timing and slow clock leaves on the routed database; `top-swap` gives RVT buffers over 290 ps of slew their LVT twins without moving a wire |
 | `make top-views` | the top's hand-off views, as for the tile |
 | `make checks` | the project's own checks on the sign-off outputs |
-| `make signoff` | both levels to GDS, `signoff run` at both levels, then `make checks` |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, then `make checks`; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `-j4` runs the checks side by side |
 
 A stage reruns only when the content of its inputs changes. Build output
 goes to `build/`.
