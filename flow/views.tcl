@@ -44,6 +44,35 @@ report_tns -digits 1
 # VIEWS
 write_timing_model -library_name ${design}_$suffix -cell_name $design \
   $views/${design}_$suffix.lib
+
+# INPUT SLEW LIMIT
+# write_timing_model gives the input pins no max_transition, so the next level saw no limit there: on the
+# top of run p21, 249 tile input pins read over 320 ps of slew at SS (up to 883.9 ps on scan_en of
+# u_tile_1_0), each reaching a kit cell inside the tile whose own limit is 320 ps, and neither the flow's
+# repairs nor sign-off at the top could see it. Each input pin of the view now carries the kit's limit,
+# default_max_transition in every ASAP7 standard-cell Liberty. The stage stops if no input pin got it.
+set input_slew_limit 320
+set file [open $views/${design}_$suffix.lib]
+set lines [split [read $file] "\n"]
+close $file
+set out {}
+set in_pin 0
+set limited 0
+foreach line $lines {
+  lappend out $line
+  if {[regexp {^\s*pin\(} $line]} { set in_pin 1 }
+  if {$in_pin && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend out "${indent}max_transition : $input_slew_limit;"
+    incr limited
+    set in_pin 0
+  }
+  if {[regexp {^\s*direction : } $line]} { set in_pin 0 }
+}
+if {$limited == 0} { error "views: no input pin found in ${design}_$suffix.lib for the slew limit" }
+set file [open $views/${design}_$suffix.lib w]
+puts -nonewline $file [join $out "\n"]
+close $file
+utl::report "views: max_transition $input_slew_limit ps on $limited input pins of ${design}_$suffix.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
