@@ -573,3 +573,25 @@ An earlier start of the same command, at f43af0a, was stopped after the
 top's ``electrical`` check read 13 of 14 with only the pending row
 ``pechora_mme:electrical`` failing (nothing failed under it); the row was
 removed (5171ba9) and the command started again.
+
+The tile's views had no input slew limit
+----------------------------------------
+
+A probe on p21's final database with its sign-off parasitics (SS) read the
+slew at every input pin of the tiles: 249 of 2,749 over 320 ps, the
+worst the four far-row tiles' ``scan_en`` (883.9, 825.8, 708.0 and
+674.0 ps), then ``u_tile_1_0/op_act[11]`` at 611.1 ps and data pins of the
+far row around 500 ps. Each of these pins reaches a kit cell inside the
+tile, whose Liberty limit is 320 ps, but ``write_timing_model`` gives a
+view's input pins no ``max_transition``, so the top's repairs and its
+sign-off saw no limit there. The tile's timing arcs at those pins are
+scalar setup and hold values, so the slew's effect on timing is seen only
+by flat timing (``scripts/flat_timing.tcl``), which passed on p21.
+
+Commit f2d2d91 adds the kit's ``default_max_transition`` (320 ps) to each
+input pin of every view that ``flow/views.tcl`` writes (208 pins on the
+tile). ``signoff run --only electrical -D tile_views=...`` on p21 with such
+views (``--out build/signoff/p21_limits``) read 249 pins over at SS, 129
+at TT and 94 at FF, in both modes. p21's SIGNOFF PASS therefore rests on
+views without the limit, and the top is built again from synthesis on the
+new views (run p22).

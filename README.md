@@ -20,14 +20,19 @@ near row on M7 above the port windows.
 
 ## Targets and results
 
-Both levels are signed off. `make signoff` at commit 5171ba9 (run p21 of
-the top on the views of tile run t16) printed SIGNOFF PASS pechora_tile (26
-checks passed) and SIGNOFF PASS pechora_mme (29 checks passed), and then
-ran the project's checks (`make checks`) on both levels' sign-off outputs.
-The tile's figures are those of runs t15 and t16. The top's run p21 is p20
-(the top rebuilt from an empty build on t16's views, with the
-routed-database ECO) with a slew swap on the routed database that gives 27
-strip repeaters their LVT twins, which share their layout. The recorded
+The tile is signed off (runs t15 and t16). The top is not, although its
+run p21 printed SIGNOFF PASS: `make signoff` at commit 5171ba9 (p21 on the
+views of tile run t16) printed SIGNOFF PASS pechora_tile (26 checks passed)
+and SIGNOFF PASS pechora_mme (29 checks passed), and then ran the project's
+checks (`make checks`) on both levels' sign-off outputs. But the tile's
+Liberty views of t16 carried no slew limit on their input pins, so neither
+the top's flow nor its sign-off saw that 249 tile input pins of p21 are over
+the kit's 320 ps at SS (up to 883.9 ps on `u_tile_1_0/scan_en`; `signoff
+run --only electrical` on p21 with views that carry the limit). From commit
+f2d2d91 the views carry it, and the top is being rebuilt on them (run
+p22). p21 is p20 (the top rebuilt from an empty build on t16's views, with
+the routed-database ECO) with a slew swap on the routed database that gives
+27 strip repeaters their LVT twins, which share their layout. The recorded
 figures are in `runs/signoff.csv`; misses of the project's own checks stand
 in `signoff/pending`. Figures name the run that made them;
 figures that rest on the fake memories' typical-only view are estimates.
@@ -43,8 +48,8 @@ figures that rest on the fake memories' typical-only view are estimates.
 | SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,474 (`scripts/slvt_share.tcl`, routed) | t16, p21 |
 | gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t16, p21 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
-| idle power | at most 15% of full load | 7.50% (12.2 of 162.9 mW standard-cell power at SS, final netlists with their SPEF; not rerun on p18e) | `scripts/power_ratio`, p16 and t12 |
-| 2 of 8 rows power | at most 45% of full load | 37.82% (61.6 mW, same run) | `scripts/power_ratio`, p16 and t12 |
+| idle power | at most 15% of full load | 7.54% (12.4 of 163.8 mW standard-cell power at SS, final netlists with their SPEF) | `scripts/power_ratio`, p21 and t16 |
+| 2 of 8 rows power | at most 45% of full load | 37.88% (62.1 mW, same run) | `scripts/power_ratio`, p21 and t16 |
 | static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 1.95% (12.3 mV, worse rail) from bumps on its M9 straps | t15, p21 |
 | mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t16 (18bcf39), p21, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
@@ -58,43 +63,31 @@ RTL changes.
 
 ## Open
 
-- Top `electrical` (p20): 7 pins over 320 ps of slew at SS, up to
-  333.3 ps at `place4165/Y`, strip repeaters that drive a far tile row's
-  inputs. The routed-database ECO (`flow/pechora_mme/eco.tcl`) read 384.4 ps
-  before its repair and none over 320 ps by its estimate after it; the
-  whole reroute that follows changes the wire of those long nets. A second
-  slew repair on the rerouted database, or a larger margin on nets that
-  cross to the far row, is the next step.
-- The full `signoff run` on p20 (drc, lvs, power, ir, gatesim and the rest)
-  has not been made; p20 was checked with `signoff run --only
-  slack,clocks,electrical,levels`. Its hand-off views (LEF, Liberty at SS,
-  TT and FF, SPEF, netlist, GDS) were written by `make top-views`.
+- Top `electrical` on tile inputs (`signoff/pending`): with views that
+  carry the kit's 320 ps input limit (commit f2d2d91), p21 has 249 tile
+  input pins over it at SS, worst `u_tile_1_0/scan_en` at 883.9 ps. The top
+  is being rebuilt on those views (run p22, `runs/top_route.rst`); until it
+  passes, the top is not signed off at the repository's head.
 - The top's ECO destroys every signal and clock wire after its repairs and
   routes the design whole, because an incremental route stopped with
   DRT-1231 on an unchanged flop (run p19, `runs/top_route.rst`). On p20 the
   detailed router met 4,153, 379, 241, 2, 1, 1, 0 violations in 67 minutes,
   as long as the first routing.
-- `make signoff` has not yet run as one command. Runs t16 and p20 rebuilt
-  both levels from an empty build folder through its stage targets, and the
-  tile's `signoff run` passed, but the top's full run and `make checks` on
-  p20 were not made.
-- Flat timing across the hierarchy (`scripts/flat_timing.tcl`, p18e with
-  eight copies of t13, each level's sign-off netlist and SPEF): at FF, hold
-  -3.3 ps from `u_feeder.g_wgt[0].wgt_q[58]` into
-  `u_tile_0_0/u_input/weight[58]`, where the tile's clock arrives 102 ps
-  after the feeder's; setup +216.1 ps. At SS, hold +18.6 ps and setup
-  -38.7 ps on the port path `wgt_data[31]`: the flat session's port budgets
-  count from the mean arrival over all flops, the tiles' included, which
-  puts them 99 ps later than sign-off's, so that figure is not comparable.
-  `make check-flat-timing` stops at the SS miss; the FF corner was run on
-  its own.
-- The scan-shift simulation passed on both final netlists: the tile's 2
-  chains of 2,051 flops, and the top's 17 chains (16 through the tiles,
-  1,835 strip flops in chain 16), 64 bits each intact (`scripts/scan_shift`,
-  p18e and t13).
-- `scripts/power_ratio` (idle and two-row power) was not rerun on p18e or
-  p20; its figures are p16's. Flat timing and the top's scan shift above
-  were not rerun on p20 either.
+- `make -j4 signoff JOBS=12 SIGNOFF_FLAGS=--record` ran end to end at
+  commit 5171ba9 in 106 minutes, with every flow stage up to date (t16 and
+  p21 built through the stage targets), and exited 0. Its project checks on
+  p21 and t16, all passed: flat timing between registers and memories
+  (eight tile copies, each level's sign-off netlist and SPEF) setup +5.9 ps
+  and hold +9.0 ps at SS, setup +338.1 ps and hold +4.4 ps at FF; scan shift
+  through the tile's 2 chains of 2,051 flops and the top's 17 chains, 64
+  bits each intact; idle 7.54% and 2-row 37.88% of full load (12.4, 62.1
+  and 163.8 mW of standard-cell power at SS); gated flops, SLVT share,
+  channels and the four-state reset check as in the table. Flat timing
+  leaves port paths to the top's sign-off, since in a flat session the
+  port budgets' reference register is chosen over the tiles' flops as well
+  (99 ps later); it prints them (setup -37.8 ps at SS) without judging them.
+  The top's DRC ran on 228 of the die's 1,140 windows, as the command draws
+  them.
 - The tile's control mutants miss the release bar by its own bench: the top
   bench alone catches 12 of 20 (bar 14) and 27 of 30 over all modules
   (`signoff run signoff/pechora_tile.toml`, bench at 0e93526). The seven
@@ -107,8 +100,10 @@ RTL changes.
   empty row 0 (the drain sends +0 for it).
 - Known mutant survivors: in the tile, `context_load` stuck at 0 in the
   update of `next_column`, which shows only when two handoffs come less than
-  16 cycles apart, which the interface rules out; at the top, the busy
-  term `|stage_live` of one tile stuck at 1, which only keeps its clock on.
+  16 cycles apart, which the interface rules out; at the top, `op_valid |
+  valid_t0` stuck at 1 in the busy term of `u_tile_1_0`'s control
+  (`rtl/tile_control.sv`), which only keeps that tile's clock on (p21's
+  sign-off and CI at 6b09d60).
   The tile bench's clock-gate checks reach inside the tile through probes
   bound into the gate cells, so they count as an extra bench only. Results
   of `res_data` for empty-row slots are unspecified and not checked.
