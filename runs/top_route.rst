@@ -595,3 +595,36 @@ views (``--out build/signoff/p21_limits``) read 249 pins over at SS, 129
 at TT and 94 at FF, in both modes. p21's SIGNOFF PASS therefore rests on
 views without the limit, and the top is built again from synthesis on the
 new views (run p22).
+
+Run p22: the top on views with the input limit
+==============================================
+
+Run p22 is the top flow of p21 rebuilt from synthesis (``make top-views
+TOP_CORES=12`` at commit f2d2d91), because the tile's views, an input of
+every top stage, now carry the 320 ps input limit. The tile's views were
+written again by ``make tile-views`` (only the Liberty files changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - placement
+     - the slew repair found 93 violations and put 400 buffers on 92 nets
+   * - clock tree
+     - tiles' clock pins trimmed with 3 to 7 delay buffers each; after
+       the stage's repair -4.1 ps setup, +14.3 ps hold
+   * - global route
+     - 0 overflow, 310.3 mm; hold repair of 424 endpoints with 102 buffers;
+       clock slack +0.2 ps; one slew repair; synthesis to here 33 minutes
+   * - detailed route
+     - 4,232, 474, 265, 1, 0 violations, 59 minutes, 17 GB
+   * - ECO, before its repair (extracted)
+     - 2 pins over 320 ps (``u_tile_1_0/op_act[5]`` 352.7 ps,
+       ``place6094/A`` 324.7 ps); setup +7.9 ps, hold +4.3 ps; port
+       registers from -65.7 to +35.2 ps of the mean clock arrival at SS
+   * - ECO, after its repair (estimate)
+     - 65 early port registers one clock level down onto 8 new buffers,
+       58 cells new or resized, 107 nets to route again; setup +5.8 ps,
+       hold +10.6 ps; port registers from -45.5 to +32.6 ps, the earliest
+       0.05 ps past the 45.45 ps limit by the estimate

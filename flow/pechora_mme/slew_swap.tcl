@@ -1,20 +1,12 @@
-# SLEW SWAP ON THE ROUTED DATABASE
-# Run p20's sign-off read 7 pins over the 320 ps slew limit at SS after the ECO's whole reroute, up to
-# 333.3 ps at place4165/Y: BUFx2 and BUFx3 repeaters in the strip between the tile rows, each driving a pair
-# of tile inputs up to 250 um away in the row. The ECO (eco.tcl) had brought them under the limit by its
-# estimate; the rerouted wire took the last 1 to 4%. Their setup slack is 200 to 450 ps.
+# SLEW SWAP
+# After the ECO's whole reroute, run p20 read 7 strip repeaters over the 320 ps slew limit at SS (up to
+# 333.3 ps), each driving a pair of far tile inputs with 200 to 450 ps of setup slack. Every RVT buffer or
+# inverter over swap_slew takes its LVT twin instead, which shares its layout but for the threshold-voltage
+# marker, so the database stays routed (27 drivers on p21, to 265.2 ps at most). The masters' layouts are
+# compared first, and the stage stops where they differ.
 #
-# Here each such driver, of the RVT flavour, takes the LVT master of the same name. The two flavours share
-# one layout but for the threshold-voltage marker layer: size, pins and obstructions are the same (checked
-# below; the stage stops where they are not), so no wire or placement changes and the database stays
-# routed. On p20's database and its sign-off parasitics, the swap took the 7 pins from 320.9-333.3 ps to
-# 257.1-265.2 ps, and left setup at +11.46 ps and hold at +6.54 ps. Every R-flavour buffer or inverter over
-# swap_slew at either loaded corner is swapped, which leaves 55 ps under the limit for the 7 and takes in
-# the next 20 pins between 290 and 320 ps (run p21: 27 drivers, 290.1-333.3 ps to 232.0-265.2 ps). The
-# first try compared the marker layers too and stopped on BUFx3, as it should on masters that differ.
-#
-# SWAP_STEP extract: parasitics of the ECO's routed database, in a session of its own, since extraction
-# rewrites the wires of the database that it reads. SWAP_STEP swap: the swap, on the database read again.
+# SWAP_STEP extract runs in a session of its own, because extraction rewrites the wires of the database
+# that it reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if {$::env(SWAP_STEP) eq "extract"} {
