@@ -172,7 +172,7 @@ if {$count > 0} {
 # registers, a new buffer fed from two levels up; their wire made the rest of the branch later by the
 # estimate, which for such branches read twice the routed delay in run p18e, so the outcome was not known.
 set port_late_target 36.0
-set port_early_target -40.0
+set port_early_target -34.0
 set ::port_chain_reach 30.0
 set port_setup_keep 5.0
 set port_level_delay 22.0
@@ -352,48 +352,56 @@ for {set round 0} {$round < 3} {incr round} {
 # port_late_target, further registers go down too, earliest first, up to port_level_cap in all and none
 # later than -20 ps, until a level's delay (port_level_delay, about a BUFx12f's) shared over all port
 # registers would move the mean by the excess.
-set offsets [eco_offsets [eco_arrivals $port_pins]]
-set sorted [lsort -real -stride 2 -index 1 $offsets]
-set excess [expr {[lindex $sorted end] - $port_late_target}]
-set early_groups [dict create]
-set taken 0
-foreach {name offset} $sorted {
-  set shift [expr {$taken * $port_level_delay / [llength $port_pins]}]
-  if {$offset >= $port_early_target && ($shift >= $excess || $offset > -20.0 || $taken >= $port_level_cap)} break
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  dict lappend early_groups [[$iterm getNet] getName] $iterm
-  incr taken
-}
-if {$taken > 0} {
-  utl::report [format "eco: %d port registers go one level down, latest %+.1f ps" $taken [lindex $sorted end]]
-}
-dict for {net_name iterms} $early_groups {
-  set leaf [$block findNet $net_name]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+# Registers still under port_early_target after a level go down again, up to three levels, since each level
+# also moves the mean. In run p22 the weight-ingress lane 0 registers stood at -65.7 ps, one level took them
+# to -45.5 ps by the estimate, and sign-off read -49.3 ps against the 45.45 ps limit. On p22's routed
+# database, three levels with port_early_target at -40 ps left -40.1 ps by the estimate, and at -34 ps
+# (191 registers moved in three levels) +28.2 / -33.1 ps, 12 ps inside the limit for the routed wire.
+for {set level 0} {$level < 3} {incr level} {
+  set offsets [eco_offsets [eco_arrivals $port_pins]]
+  set sorted [lsort -real -stride 2 -index 1 $offsets]
+  set excess [expr {[lindex $sorted end] - $port_late_target}]
+  set early_groups [dict create]
+  set taken 0
+  foreach {name offset} $sorted {
+    set shift [expr {$taken * $port_level_delay / [llength $port_pins]}]
+    if {$offset >= $port_early_target && ($shift >= $excess || $offset > -20.0 || $taken >= $port_level_cap)} break
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict lappend early_groups [[$iterm getNet] getName] $iterm
+    incr taken
   }
-  set name eco_clkbuf_$count
-  incr count
-  set buffer [odb::dbInst_create $block $clock_buffer_master $name]
-  set new_leaf [odb::dbNet_create $block ${name}_net]
-  $new_leaf setSigType CLOCK
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $new_leaf
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $new_leaf
+  if {$taken > 0} {
+    utl::report [format "eco: %d port registers go one level down, latest %+.1f ps" $taken [lindex $sorted end]]
   }
-  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  lappend extra_touched $net_name [$new_leaf getName]
-  utl::report "eco: $name from $net_name takes [llength $iterms] early port registers"
-}
-if {[dict size $early_groups] > 0} {
-  eco_reestimate $extra_touched
+  dict for {net_name iterms} $early_groups {
+    set leaf [$block findNet $net_name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name eco_clkbuf_$count
+    incr count
+    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+    set new_leaf [odb::dbNet_create $block ${name}_net]
+    $new_leaf setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $new_leaf
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new_leaf
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    lappend extra_touched $net_name [$new_leaf getName]
+    utl::report "eco: $name from $net_name takes [llength $iterms] early port registers"
+  }
+  if {[dict size $early_groups] > 0} {
+    eco_reestimate $extra_touched
+  }
+  if {$taken == 0} break
 }
 set offsets [eco_offsets [eco_arrivals $port_pins]]
 utl::report "eco: port registers after the clock changes, offsets [eco_spread $offsets] at SS"

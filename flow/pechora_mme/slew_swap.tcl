@@ -1,9 +1,11 @@
 # SLEW SWAP
 # After the ECO's whole reroute, run p20 read 7 strip repeaters over the 320 ps slew limit at SS (up to
 # 333.3 ps), each driving a pair of far tile inputs with 200 to 450 ps of setup slack. Every RVT buffer or
-# inverter over swap_slew takes its LVT twin instead, which shares its layout but for the threshold-voltage
-# marker, so the database stays routed (27 drivers on p21, to 265.2 ps at most). The masters' layouts are
-# compared first, and the stage stops where they differ.
+# inverter with more than swap_slew at its output or at one of its loads takes its LVT twin instead, which
+# shares its layout but for the threshold-voltage marker, so the database stays routed (27 drivers on p21,
+# to 265.2 ps at most). Run p22 read 329.4 ps at u_tile_0_0/scale_token[15] with 113.4 ps at its driver's
+# output, and 316.1 ps with the driver swapped. The masters' layouts are compared first, and the stage
+# stops where they differ.
 #
 # SWAP_STEP extract runs in a session of its own, because extraction rewrites the wires of the database
 # that it reads.
@@ -56,6 +58,16 @@ proc slew_swap_shapes {master} {
   return [list [$master getWidth] [$master getHeight] [[$master getSite] getName] [lsort $shapes]]
 }
 
+# The worst slew over a driver's output pin and its loads.
+proc slew_swap_worst {pin} {
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} { error "slew swap: no slew at [get_full_name $pin]" }
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  return $slew
+}
+
 set swaps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,8 +75,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(BUF|INV)\w*_ASAP7_75t_R$} $name]} continue
   set pin [get_pins -quiet [$inst getName]/Y]
   if {$pin eq ""} { error "slew swap: no timing pin [$inst getName]/Y" }
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $swap_slew} continue
+  set slew [slew_swap_worst $pin]
+  if {$slew <= $swap_slew} continue
   set lvt_name [regsub {_R$} $name _L]
   set lvt [$db findMaster $lvt_name]
   if {$lvt eq "NULL"} { error "slew swap: no master $lvt_name" }
@@ -77,7 +89,7 @@ foreach swap $swaps {
   lassign $swap inst_name name lvt_name slew
   replace_cell $inst_name $lvt_name
   utl::report [format "slew swap: %s %s -> %s, slew %.1f -> %.1f ps" $inst_name $name $lvt_name $slew \
-                 [get_property [get_pins $inst_name/Y] slew_max]]
+                 [slew_swap_worst [get_pins $inst_name/Y]]]
 }
 utl::report "slew swap: [llength $swaps] drivers swapped"
 
