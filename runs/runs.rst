@@ -377,6 +377,28 @@ sources it read.
      - n/a
      - n/a
      - `top_route`_
+   * - p21
+     - top
+     - p20 with the slew swap (commit f43af0a); ``make signoff`` at 5171ba9, SIGNOFF PASS on views without an input slew limit
+     - +11.5 (sign-off)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 11,474 placed
+     - 1,727 (cells)
+     - `top_route`_
+   * - p22
+     - top
+     - rebuilt from synthesis on tile views with the input limit (f2d2d91, swap of d97f31c); sign-off fails clocks (49.3 ps) and electrical (2 pins)
+     - +9.5 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 12,489 placed
+     - 1,836 (cells)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

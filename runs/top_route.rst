@@ -628,3 +628,45 @@ written again by ``make tile-views`` (only the Liberty files changed).
        58 cells new or resized, 107 nets to route again; setup +5.8 ps,
        hold +10.6 ps; port registers from -45.5 to +32.6 ps, the earliest
        0.05 ps past the 45.45 ps limit by the estimate
+   * - ECO's whole reroute
+     - 4,209, 484, 258, 10, 3, 3, 0 violations; the ECO stage took 57
+       minutes
+   * - slew swap
+     - 2 pins over 320 ps, both loads (``u_tile_0_0/scale_token[15]``
+       329.4 ps, ``place6085/A`` 326.1 ps), whose drivers' outputs read
+       113.4 and 315.1 ps: the stage looked at drivers' outputs only and
+       swapped none
+   * - final report
+     - setup +18.5 ps; hold -2.3 ps at FF from ``scan_in[0]`` into
+       ``u_tile_0_0``, under the flow's constraints, which leave the scan
+       ports free
+
+``signoff run --record`` on p22 (12 cores, 37 minutes) printed SIGNOFF
+FAIL pechora_mme: 27 checks passed, with setup +9.5 ps at SS, hold +2.9 ps
+at FF, IR drop 1.95%, 236.6 mW, 285.7 mm of wire, DRC 0, and two failed:
+
+* ``clocks``: port registers spread 49.3 ps from the mean at SS (limit
+  45.45 ps), 16 of 524 over, the earliest
+  ``u_wgt_ingress.g_lane[0].data_q[51]``. The ECO's estimate had read
+  -45.5 ps.
+* ``electrical``: the two pins above, in both modes at SS.
+
+``slack`` passed (36 of 36), so the -2.3 ps of the flow's report is a
+path that sign-off's modes constrain differently. The 249 tile input
+pins of p21 are down to one, since the placement repair now sees the
+limit.
+
+Both fixes were tried on p22's databases, and are in the flow for the next
+run; neither has been routed yet:
+
+* The ECO moves early port registers down up to three clock levels, and
+  its early target is -34 ps in place of -40 ps. On p22's routed database
+  by its estimate: +28.2 / -33.1 ps (191 registers on new buffers), setup
+  +5.8 ps, hold +10.6 ps, 81 cells new or resized.
+* The slew swap judges a driver by the worst of its output and its loads.
+  On p22's ECO database it swapped ``place5589`` (BUFx5) and read 316.1 ps
+  at ``u_tile_0_0/scale_token[15]``. ``place6085/A`` is driven by a scan
+  flop's output (``u_scale_banks.scale_token[47]``, already LVT, 81 um
+  away), which a swap cannot mend. The ECO's repair had cleared it by its
+  estimate on p22, and the routed wire took it back over, so it stays open
+  until the next run shows the result.

@@ -20,29 +20,33 @@ near row on M7 above the port windows.
 
 ## Targets and results
 
-The tile is signed off (runs t15 and t16). The top is not, although its
-run p21 printed SIGNOFF PASS: `make signoff` at commit 5171ba9 (p21 on the
-views of tile run t16) printed SIGNOFF PASS pechora_tile (26 checks passed)
-and SIGNOFF PASS pechora_mme (29 checks passed), and then ran the project's
+The tile is signed off (runs t15 and t16). The top is not, although its run
+p21 printed SIGNOFF PASS: `make signoff` at commit 5171ba9 (p21 on the views
+of tile run t16) printed SIGNOFF PASS pechora_tile (26 checks passed) and
+SIGNOFF PASS pechora_mme (29 checks passed), and then ran the project's
 checks (`make checks`) on both levels' sign-off outputs. But the tile's
 Liberty views of t16 carried no slew limit on their input pins, so neither
 the top's flow nor its sign-off saw that 249 tile input pins of p21 are over
-the kit's 320 ps at SS (up to 883.9 ps on `u_tile_1_0/scan_en`; `signoff
-run --only electrical` on p21 with views that carry the limit). From commit
-f2d2d91 the views carry it, and the top is being rebuilt on them (run
-p22). p21 is p20 (the top rebuilt from an empty build on t16's views, with
-the routed-database ECO) with a slew swap on the routed database that gives
-27 strip repeaters their LVT twins, which share their layout. The recorded
-figures are in `runs/signoff.csv`; misses of the project's own checks stand
-in `signoff/pending`. Figures name the run that made them;
-figures that rest on the fake memories' typical-only view are estimates.
+the kit's 320 ps at SS (up to 883.9 ps on `u_tile_1_0/scan_en`; `signoff run
+--only electrical` on p21 with views that carry the limit). From commit
+f2d2d91 the views carry it, and run p22 rebuilt the top on them: its
+`signoff run` passed 27 checks and failed two, `clocks` (port registers 49.3
+ps from the mean against 45.45 ps) and `electrical` (2 pins up to 329.4 ps).
+The ECO and slew-swap changes that answer them were tried on p22's databases
+and are not yet routed. p21 is p20 (the top rebuilt from an empty build on
+t16's views, with the routed-database ECO) with a slew swap on the routed
+database that gives 27 strip repeaters their LVT twins, which share their
+layout. `runs/signoff.csv` holds p22's recorded figures; the top's sign-off
+misses stand in `signoff/pending` with their figures. Figures name the run
+that made them; figures that rest on the fake memories' typical-only view
+are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +11.5 ps (`signoff`) | t15 (f27465e), t16 (18bcf39), p21 (5171ba9) |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +11.5 ps (p21), +9.5 ps (p22) (`signoff`) | t15 (f27465e), t16 (18bcf39), p21 (5171ba9), p22 (d97f31c) |
 | clock, shift mode | 10 ns | top +7.51 ns at SS (`signoff`); tile met in `signoff`; hold as below | t16, p21 |
-| hold | met at FF | tile +6.3 ps, top +6.5 ps (`signoff`) | t16, p21 |
-| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 19.9 ps of the mean clock arrival (limit 45.45 ps) | p21 |
+| hold | met at FF | tile +6.3 ps, top +6.5 ps (p21), +2.9 ps (p22) (`signoff`) | t16, p21, p22 |
+| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 19.9 ps of the mean clock arrival in p21, 49.3 ps in p22 (limit 45.45 ps) | p21, p22 |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
 | top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p21 |
 | SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,474 (`scripts/slvt_share.tcl`, routed) | t16, p21 |
@@ -63,11 +67,18 @@ RTL changes.
 
 ## Open
 
-- Top `electrical` on tile inputs (`signoff/pending`): with views that
-  carry the kit's 320 ps input limit (commit f2d2d91), p21 has 249 tile
-  input pins over it at SS, worst `u_tile_1_0/scan_en` at 883.9 ps. The top
-  is being rebuilt on those views (run p22, `runs/top_route.rst`); until it
-  passes, the top is not signed off at the repository's head.
+- The top is not signed off at the repository's head. With views that
+  carry the kit's 320 ps input limit (commit f2d2d91), p21 had 249 tile
+  input pins over it at SS, worst `u_tile_1_0/scan_en` at 883.9 ps. Run p22,
+  rebuilt on those views, is down to two pins over 320 ps
+  (`u_tile_0_0/scale_token[15]` 329.4 ps, `place6085/A` 326.1 ps) and
+  misses the port-register limit (49.3 ps against 45.45 ps), both in
+  `signoff/pending`. The ECO now moves early port registers up to three
+  clock levels (+28.2 / -33.1 ps on p22 by its estimate) and the slew swap
+  judges drivers by their loads too (329.4 to 316.1 ps on p22); these need
+  the next run (`make top-views`, about 100 minutes from the route stage,
+  then `signoff run`). `place6085/A` is driven by a scan flop and is left
+  to the ECO's repair.
 - The top's ECO destroys every signal and clock wire after its repairs and
   routes the design whole, because an incremental route stopped with
   DRT-1231 on an unchanged flop (run p19, `runs/top_route.rst`). On p20 the
