@@ -407,6 +407,69 @@ set offsets [eco_offsets [eco_arrivals $port_pins]]
 utl::report "eco: port registers after the clock changes, offsets [eco_spread $offsets] at SS"
 eco_report_extremes $offsets
 
+# REGISTER OUTPUTS
+# The whole reroute below moves the wire of nets that the repairs leave alone. In run p23 it gave three
+# scale-bank register outputs 30 to 60% more wire capacitance and resistance than the first route's
+# extraction, on the same pins: u_scale_banks.scale_token[51] from 190 to 304 ps of slew, [42] from 252 to
+# 337 ps, at a repeater 82 um away, where the extraction had left them under repair_design's margin. An SDFHx1
+# output is the weakest driver on such a net and has no layout twin to swap to once routed. A register
+# output with a load farther than register_reach (Manhattan, from cell origin to cell origin) therefore gets
+# a buffer beside it that takes every load farther than register_near, so the long wire hangs on a buffer.
+# In p23's first route, 86 register outputs reached past 50 um, 70 of them in the scale banks, with at
+# least 89 ps of setup slack. A net that reaches a port is left to repair_design, so that no port's net
+# changes its name.
+set register_reach 50.0
+set register_near 15.0
+set register_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+if {$register_buffer_master eq "NULL"} { error "eco: no master BUFx4f_ASAP7_75t_R" }
+set dbu [$block getDbUnitsPerMicron]
+set register_touched {}
+set register_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x0 y0
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set far {}
+    set reach 0.0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lassign [[$iterm getInst] getLocation] x1 y1
+      set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      set reach [expr {max($reach, $distance)}]
+      if {$distance > $register_near} { lappend far $iterm }
+    }
+    if {$reach <= $register_reach} continue
+    if {[llength [$net getBTerms]] > 0} {
+      utl::report [format "eco: %s reaches %.1f um and a port, left to repair_design" [$net getName] $reach]
+      continue
+    }
+    set name eco_regbuf_$register_count
+    incr register_count
+    set buffer [odb::dbInst_create $block $register_buffer_master $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType SIGNAL
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation $x0 $y0
+    $buffer setPlacementStatus PLACED
+    lappend register_touched [$net getName] [$far_net getName]
+    utl::report [format "eco: %s takes %d loads of %s, which reach %.1f um" $name [llength $far] \
+                   [$net getName] $reach]
+  }
+}
+utl::report "eco: $register_count register outputs buffered"
+if {$register_count > 0} {
+  set extra_touched [concat $extra_touched $register_touched]
+  eco_reestimate $extra_touched
+}
+
 repair_design_helper
 
 # TIMING
