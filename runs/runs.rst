@@ -399,6 +399,17 @@ sources it read.
      - 12,489 placed
      - 1,836 (cells)
      - `top_route`_
+   * - p23
+     - top
+     - p22's route with the ECO's three clock levels and the load-judged swap (948b129); sign-off passes clocks (41.5 ps), 3 slew pins open
+     - +8.1 (sign-off)
+     - 0
+     - +0.2 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 12,512 placed
+     - 1,841 (cells)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

@@ -670,3 +670,62 @@ run; neither has been routed yet:
   away), which a swap cannot mend. The ECO's repair had cleared it by its
   estimate on p22, and the routed wire took it back over, so it stays open
   until the next run shows the result.
+
+Run p23: the ECO's three clock levels, routed
+=============================================
+
+Run p23 is p22's route stage with the ECO and slew swap of commit 948b129
+(``make top-views TOP_CORES=12``; synthesis to detailed routing were p22's
+and did not run again).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ECO, before its repair (extracted)
+     - as p22: ``u_tile_1_0/op_act[5]`` 352.7 ps and ``place6094/A``
+       324.7 ps; port registers from -65.7 to +35.2 ps
+   * - ECO's clock steps (estimate)
+     - 110 early port registers one level down, 80 a second level and
+       one a third, on 26 new buffers: port registers from -33.1 to
+       +28.2 ps
+   * - ECO's repair (estimate)
+     - 33 nets over repair_design's margin, 44 buffers; 81 cells new or
+       resized, 143 nets to route again; setup +5.8 ps, hold +10.6 ps
+   * - ECO's whole reroute
+     - 4,146, 462, 260, 3, 1, 1, 0 violations; the stage took 56 minutes
+   * - slew swap
+     - 3 pins over 320 ps, all on one scale-bank register output; no
+       buffer or inverter to swap
+   * - final report
+     - setup +15.2 ps; hold -2.6 ps under the flow's constraints (the scan
+       path of p22)
+
+``signoff run --record`` on p23 (10 cores, 45 minutes, DRC 44 of them)
+printed SIGNOFF FAIL pechora_mme, 27 checks passed:
+
+* ``clocks`` passed on the design: port registers within 41.5 ps of the
+  mean at SS (limit 45.45 ps). It failed only on its pending row, which no
+  longer had anything to hold, and the row is gone.
+* ``electrical`` stayed open on 3 pins at SS in both modes: ``place6089/A``
+  336.6 ps, ``u_scale_banks.scale_token[29]$_DFF_P_/SI`` 322.1 ps and the
+  output of ``u_scale_banks.scale_token[42]$_DFF_P_`` 322.1 ps. That
+  SDFHx1 output (net ``_0946_``) feeds its scan successor beside it and a
+  repeater 82 um away.
+* Setup +8.1 ps at SS, hold +0.2 ps at FF (``u_feeder.scale_beat`` into
+  the address and write-enable pins of scale bank 2), IR drop 1.95%,
+  236.7 mW, 12,512 cells, 1,841 um2 of cells, 285.8 mm of wire, DRC 0.
+
+A probe on p23 compared each net's slew and extracted wire between the
+first route (``5_3_fillcell.odb``) and the ECO's reroute: the median net
+came out 1% slower, but ``_0946_`` went from 251.5 to 336.6 ps, with 31%
+more capacitance and 37% more resistance, and ``_0937_``
+(``scale_token[51]``, the same shape) from 192.2 to 304.3 ps, with 58% and
+52% more. Both were under repair_design's 256 ps margin at the ECO. Of the
+route's register outputs, 86 reach a load more than 50 um away, 70 of them
+in the scale banks, and all have at least 89 ps of setup slack. The ECO
+now gives each of them a buffer beside the register that takes its loads
+beyond 15 um (commit d33617a). On p23's first route, by the ECO's estimate:
+86 buffers, 162 cells new or resized, setup +5.8 ps, hold +10.2 ps, port
+registers unchanged at +28.2 / -33.1 ps.

@@ -470,6 +470,12 @@ if {$register_count > 0} {
   eco_reestimate $extra_touched
 }
 
+# SLEW MARGIN
+# The reroute also moves nets that nothing here changes: in run p24 the repeater net of
+# u_tile_1_3/op_act[16] read 246.0 ps at the first route's extraction and 351.1 ps once rerouted (238.5 ps in
+# run p23), 43% more, and the slew swap took it only to 324.3 ps. Here repair_design works to 30% under the
+# limit (224 ps) in place of the flow's 20%, so that such a net keeps its margin through the reroute.
+set ::env(SLEW_MARGIN) 30
 repair_design_helper
 
 # TIMING
@@ -483,7 +489,41 @@ repair_design_helper
 # against 320 ps by the estimate, after repair_design had cleared every slew: buffers are now kept, and
 # repair_design runs once more after the timing repairs, as route_repair.tcl does at global routing.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
+
+# TILE AND MEMORY HOLD
+# Flat timing of run p23 at FF (both netlists, each level's sign-off parasitics) read 35 hold misses, down to
+# -14.7 ps, from the feeder's lane-0 weight registers into u_tile_0_0, where the top's timing on the tile's
+# view read +4.6 to +24.9 ps on the same routed paths: the view puts the tile's registers 18 to 26 ps
+# earlier against its data pins than the flat netlist does (14 ps on u_tile_0_2/op_group_last). The views
+# are written with an ideal edge at clk, and the top drives each tile's clk pin from a BUFx2 delay buffer.
+# Sign-off of p23 read +0.2 ps of hold at scale bank 2's address and write-enable pins, where this repair
+# had left 10 ps by the estimate. The hold repair therefore sees tile_hold_extra more hold uncertainty at
+# the tiles' clk pins and memory_hold_extra more at the memories' clock pins, on top of the SDC's, which
+# comes back after the repair.
+set tile_hold_extra 30.0
+set memory_hold_extra 10.0
+set sdc_file [open $::env(ECO_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
+  error "eco: no hold uncertainty in $::env(ECO_SDC)"
+}
+set tile_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pechora_tile" *] \
+                       -filter "name == clk"]
+set memory_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] \
+                         -filter "name =~ *clk"]
+if {[llength $tile_clock_pins] != 8 || [llength $memory_clock_pins] == 0} {
+  error "eco: found [llength $tile_clock_pins] tile clk pins and [llength $memory_clock_pins] memory clock pins"
+}
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $tile_hold_extra}] $tile_clock_pins
+set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $memory_hold_extra}] $memory_clock_pins
+utl::report [format "eco: hold uncertainty %.1f ps at %d tile clk pins, %.1f ps at %d memory clock pins" \
+               [expr {$sdc_hold_uncertainty + $tile_hold_extra}] [llength $tile_clock_pins] \
+               [expr {$sdc_hold_uncertainty + $memory_hold_extra}] [llength $memory_clock_pins]]
+report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
+unset_clock_uncertainty -hold $tile_clock_pins
+unset_clock_uncertainty -hold $memory_clock_pins
 repair_design_helper
 
 # Changed: new instances, instances of another master, and removed ones. Their nets are routed again.
