@@ -729,3 +729,54 @@ now gives each of them a buffer beside the register that takes its loads
 beyond 15 um (commit d33617a). On p23's first route, by the ECO's estimate:
 86 buffers, 162 cells new or resized, setup +5.8 ps, hold +10.2 ps, port
 registers unchanged at +28.2 / -33.1 ps.
+
+Run p24: register outputs buffered
+==================================
+
+Run p24 is p23's route stage with the ECO of commit d33617a, which puts a
+buffer beside each register output that reaches past 50 um (``make
+top-views TOP_CORES=12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ECO's repair (estimate)
+     - 86 register outputs buffered; 30 nets over repair_design's margin,
+       39 buffers; 162 cells new or resized, 304 nets to route again;
+       setup +5.8 ps, hold +10.2 ps; port registers +28.2 / -33.1 ps
+   * - ECO's whole reroute
+     - 4,260, 423, 232, ..., 0 violations in seven passes, 64 minutes
+   * - slew swap
+     - ``u_tile_1_3/op_act[16]`` 351.1 ps; its driver ``place5178`` (BUFx3)
+       took its LVT twin, 324.3 ps
+   * - final report
+     - setup +7.5 ps, one pin over 320 ps (the one above)
+
+The ECO stage stopped with a Tcl error after it had written its database:
+its script had been edited, in comments only, while it ran, and OpenROAD
+reads its script as it goes. A probe found the written database complete
+(88,795 fillers, no unconnected supply pin, placement legal), so its stamp
+was written for the edited script, whose commands are the same, and the
+later stages ran on it.
+
+``signoff run --only timing,electrical,clocks,slack,corners,power,ir`` on
+p24 (3 cores, 8 minutes): setup +6.0 ps at SS, hold +2.3 ps at FF, port
+registers within 42.0 ps of the mean, IR drop 1.95%, 236.7 mW; all passed
+but ``electrical``, open on ``u_tile_1_3/op_act[16]`` at 324.3 ps in both
+modes. That repeater net read 246.0 ps at the first route's extraction and
+238.5 ps in p23: the reroute alone moved it by 43%. The scale-bank register
+outputs of p23 are under the limit.
+
+Flat timing of p23 at FF (``make check-flat-timing
+CHECK_TOP_OUT=build/signoff/p23``) failed: 35 hold misses, down to -14.7 ps,
+from the feeder's lane-0 weight registers into ``u_tile_0_0``, and one into
+``u_tile_0_2`` (-0.3 ps); at SS it passed (setup +4.5 ps, hold +4.3 ps).
+The top's timing on the tile's views read +4.6 to +24.9 ps on the same
+paths of the same database: the view puts the tile's registers 18 to 26 ps
+earlier against its data pins than the flat netlist does. The views are
+written with an ideal edge at ``clk``, while the top drives each tile's
+``clk`` pin from a BUFx2 delay buffer, which the tile's first clock buffer
+sees as a slow edge (31.2 ps through it at FF on the worst path, against
+16 to 20 ps for the tile's other tree buffers).
