@@ -410,6 +410,28 @@ sources it read.
      - 12,512 placed
      - 1,841 (cells)
      - `top_route`_
+   * - p24
+     - top
+     - p23's route with register outputs buffered by the ECO (d33617a); quick sign-off: electrical open on one pin (324.3 ps), the rest of its timing groups passed
+     - +6.0 (sign-off)
+     - 0
+     - +2.3 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a
+     - `top_route`_
+   * - p25
+     - top
+     - p24's route with hold margin at tile and memory clock pins, repair to 30% under the slew limit (659c7da) and the setup swap (ad0fafd); SIGNOFF PASS pechora_mme, 29 checks; own flat timing fails at SS (-9.8 ps)
+     - +7.9 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 12,828 placed
+     - 1,876 (cells)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

@@ -780,3 +780,62 @@ written with an ideal edge at ``clk``, while the top drives each tile's
 ``clk`` pin from a BUFx2 delay buffer, which the tile's first clock buffer
 sees as a slow edge (31.2 ps through it at FF on the worst path, against
 16 to 20 ps for the tile's other tree buffers).
+
+Run p25: tile and memory hold, slew margin, setup swap
+======================================================
+
+Run p25 is p24's route stage with the ECO of commit 659c7da and the swap
+stage of commit ad0fafd (``make top-views TOP_CORES=12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - ECO's repair (estimate)
+     - 86 register outputs buffered; repair_design to 224 ps: 110 nets,
+       186 buffers; hold repair with 38 ps of hold uncertainty at the
+       tiles' clk pins and 18 ps at the memories' clock pins: 109
+       endpoints, 27 hold buffers, ``u_tile_0_2/scan_in[0]`` left inside
+       that margin (RSZ-0064); 408 cells new or resized, 728 nets to route
+       again; setup +3.1 ps, hold +10.2 ps; port registers +28.2 / -33.1 ps
+   * - ECO's whole reroute
+     - 4,276, 479, 284, 8, 3, 3, 0 violations, 56 minutes of detailed
+       routing; the stage took 60 minutes
+   * - slew swap
+     - ``u_tile_1_0/op_act[0]`` 331.6 ps, ``place5121`` (BUFx6f) to LVT:
+       317.8 ps; ``place5764`` (BUFx5) 298.6 to 287.1 ps
+   * - setup swap
+     - -2.97 ps on ``u_feeder.g_act[1].act_q[17]`` to ``u_decoder.error``;
+       its nine RVT cells (the ECO's repeaters on its long nets, AND5,
+       AND3, OR3, INV) to LVT: +16.35 ps, hold unchanged at +4.29 ps
+   * - final report
+     - setup +16.4 ps, no slew, setup or hold violation under the flow's
+       constraints
+
+``signoff run signoff/pechora_mme.toml -j 10 --record`` on p25 (commit
+ad0fafd with an empty pending list; 10 cores, 45 minutes, DRC 34 of them)
+printed SIGNOFF PASS pechora_mme, 29 checks passed: setup +7.9 ps at SS,
++7.48 ns in shift mode, hold +5.0 ps at FF, port registers within 43.6 ps
+of the mean (limit 45.45 ps), clock slew 50.7 ps, IR drop 1.95% (12.3 mV),
+236.7 mW, 12,828 cells, 1,876 um2 of cells, 286.6 mm of wire, DRC 0, LVS
+passed, mutants 30 of 30 and 19 of 20, coverage 100% and 100%. A first
+sign-off run on the same database failed only on the pending row of
+``electrical``, which no longer held anything.
+
+Flat timing of p25 (``make check-flat-timing
+CHECK_TOP_OUT=build/signoff/p25``, a copy of the sign-off netlist and
+SPEF) failed at SS: setup -9.8 ps from ``u_feeder.g_act[0].act_q[19]`` to
+``u_tile_0_0/u_input/g_row[1].row_activation[3]``, hold +27.5 ps. The
+path holds two HB4xp67 delay cells (127.2 and 141.1 ps) that the ECO's
+hold repair put there under the 30 ps of extra hold uncertainty at the
+tiles' clk pins, and the tile's own hold buffer behind the pin
+(``u_tile_0_0/hold3572``) takes 109.7 ps under the slow edge of the
+BUFx3 repeater net in front of it; the view's setup arc is one number,
+characterized at another slew.
+At FF the same check passed: setup +369.1 ps, hold +2.3 ps, against
+-14.7 ps on p23, so the hold margin at the tiles' clk pins did what it was
+for. The power-ratio check passed on p25 and t16: idle 7.69% and 2 of 8
+rows 38.05% of full load. Scan shift (tile 2 chains, top 17 chains),
+gated flops (99.35% of 1,835 at the top), SLVT share (0.00% of 12,828),
+channels (9.849 um) and the four-state reset check passed.
