@@ -95,9 +95,10 @@ proc ::top::prune {net} {
 
 # The buffer is built in the database. insert_buffer takes a net with one load for a different request and
 # then stops on inconsistent parasitics (EST-0104), and most clock gates sit alone on their net.
-proc ::top::delay_buffer {iterm name x y} {
+proc ::top::delay_buffer {iterm name x y {cell ""}} {
+  if {$cell eq ""} { set cell $::top::delay_cell }
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::top::delay_cell] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set input_net [$iterm getNet]
   set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
@@ -109,13 +110,15 @@ proc ::top::delay_buffer {iterm name x y} {
   $buffer setPlacementStatus PLACED
 }
 
-proc ::top::align {iterm late early {exclude {}} {leaf_only 0} {reach 1e9}} {
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# Buffers and moves apply at iterm; the offsets are measured at the pin named by measure, by default iterm's own.
+proc ::top::align {iterm late early {exclude {}} {leaf_only 0} {reach 1e9} {measure ""}} {
+  set own_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set pin_name [expr {$measure eq "" ? $own_pin : $measure}]
   lassign [::top::offsets $pin_name $late $early] slow fast
   set report [format "cts: %-50s %+6.1f ps at SS, %+6.1f ps at FF" $pin_name $slow $fast]
 
   if {$slow > $::top::tolerance} {
-    set target [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $slow}]
+    set target [expr {[get_property [get_pins $own_pin] arrival_max_rise] - $slow}]
     lassign [::top::centre [$iterm getBBox]] x y
     set best ""
     foreach entry $::top::tree {
@@ -308,10 +311,22 @@ set slow_delays [::top::insertion_delay $slow_liberty]
 set fast_delays [::top::insertion_delay $fast_liberty]
 set tile_late [expr {([dict get $slow_delays min] + [dict get $slow_delays max]) / 2.0}]
 set tile_early [expr {([dict get $fast_delays min] + [dict get $fast_delays max]) / 2.0}]
+#
+# Each tile's clk pin is driven by a BUFx12f of its own, and the delay buffers go in front of that driver. The
+# tile's views are written with an ideal edge at clk, and the pin carries 13.7 fF, most of it the tile's own
+# wire to its root buffer. In run p25 the last BUFx2 delay buffer drove it with 103 ps of slew at SS, which
+# made the tile's root buffer slower than its view says: flat timing at FF read hold into the tiles 18 to 26 ps
+# worse than the top's timing on the views did (run p23).
+set ::top::tile_driver BUFx12f_ASAP7_75t_L
 foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] eq "pechora_tile"} {
-    ::top::align [$instance findITerm clk] $tile_late $tile_early
-  }
+  if {[[$instance getMaster] getName] ne "pechora_tile"} continue
+  set clk_pin [$instance findITerm clk]
+  lassign [::top::centre [$clk_pin getBBox]] x y
+  set driver_name clock_drive_[$instance getName]
+  ::top::delay_buffer $clk_pin $driver_name $x $y $::top::tile_driver
+  estimate_parasitics -placement
+  set driver [$block findInst $driver_name]
+  ::top::align [$driver findITerm A] $tile_late $tile_early {} 0 1e9 [$instance getName]/clk
 }
 
 global_connect

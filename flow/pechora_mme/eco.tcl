@@ -478,6 +478,46 @@ if {$register_count > 0} {
 set ::env(SLEW_MARGIN) 30
 repair_design_helper
 
+# TILE AND MEMORY MARGINS
+# Flat timing of run p23 at FF (both netlists, each level's sign-off parasitics) read 35 hold misses, down to
+# -14.7 ps, from the feeder's lane-0 weight registers into u_tile_0_0, where the top's timing on the tile's
+# view read +4.6 to +24.9 ps on the same routed paths: the view puts the tile's registers 18 to 26 ps
+# earlier against its data pins than the flat netlist does (14 ps on u_tile_0_2/op_group_last). The views
+# are written with an ideal edge at clk, and up to run p25 a BUFx2 delay buffer drove each tile's clk pin
+# with 103 ps of slew at SS. The clock tree stage now gives each clk pin a BUFx12f of its own, and the hold
+# repair adds tile_hold_extra for what slew is left there.
+# The views' setup and hold arcs at the data pins are single numbers, taken with a BUFx2 driving each pin.
+# The top's long repeater nets reach the tiles' pins with up to 224 ps of slew, which slows the tile's first
+# cell: flat timing of run p25 at SS read -9.8 ps into u_tile_0_0/op_act[19] (179.8 ps of slew at the pin),
+# where the top's timing on the view read +16.4 ps. The tile's clk pins therefore also get tile_setup_extra
+# more setup uncertainty through both repairs, so that the hold repair leaves that margin too.
+# Sign-off of p23 read +0.2 ps of hold at scale bank 2's address and write-enable pins, where this repair
+# had left 10 ps by the estimate, so the memories' clock pins get memory_hold_extra.
+# The SDC's uncertainties come back after the repairs.
+set tile_hold_extra 12.0
+set tile_setup_extra 40.0
+set memory_hold_extra 10.0
+set sdc_file [open $::env(ECO_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
+  error "eco: no hold uncertainty in $::env(ECO_SDC)"
+}
+if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc_text -> sdc_setup_uncertainty]} {
+  error "eco: no setup uncertainty in $::env(ECO_SDC)"
+}
+set tile_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pechora_tile" *] \
+                       -filter "name == clk"]
+set memory_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] \
+                         -filter "name =~ *clk"]
+if {[llength $tile_clock_pins] != 8 || [llength $memory_clock_pins] == 0} {
+  error "eco: found [llength $tile_clock_pins] tile clk pins and [llength $memory_clock_pins] memory clock pins"
+}
+set_clock_uncertainty -setup [expr {$sdc_setup_uncertainty + $tile_setup_extra}] $tile_clock_pins
+utl::report [format "eco: setup uncertainty %.1f ps at %d tile clk pins" \
+               [expr {$sdc_setup_uncertainty + $tile_setup_extra}] [llength $tile_clock_pins]]
+report_worst_slack -max -digits 1
+
 # TIMING
 # Sign-off of p18 read -4.2 ps of setup at SS on one endpoint and -13.6 ps of hold at FF on eight memory data
 # pins, where the flow's global-route estimate had left both above their margins. The routed paths are
@@ -490,31 +530,6 @@ repair_design_helper
 # repair_design runs once more after the timing repairs, as route_repair.tcl does at global routing.
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -verbose
 
-# TILE AND MEMORY HOLD
-# Flat timing of run p23 at FF (both netlists, each level's sign-off parasitics) read 35 hold misses, down to
-# -14.7 ps, from the feeder's lane-0 weight registers into u_tile_0_0, where the top's timing on the tile's
-# view read +4.6 to +24.9 ps on the same routed paths: the view puts the tile's registers 18 to 26 ps
-# earlier against its data pins than the flat netlist does (14 ps on u_tile_0_2/op_group_last). The views
-# are written with an ideal edge at clk, and the top drives each tile's clk pin from a BUFx2 delay buffer.
-# Sign-off of p23 read +0.2 ps of hold at scale bank 2's address and write-enable pins, where this repair
-# had left 10 ps by the estimate. The hold repair therefore sees tile_hold_extra more hold uncertainty at
-# the tiles' clk pins and memory_hold_extra more at the memories' clock pins, on top of the SDC's, which
-# comes back after the repair.
-set tile_hold_extra 30.0
-set memory_hold_extra 10.0
-set sdc_file [open $::env(ECO_SDC)]
-set sdc_text [read $sdc_file]
-close $sdc_file
-if {![regexp {set_clock_uncertainty\s+-hold\s+([0-9.]+)} $sdc_text -> sdc_hold_uncertainty]} {
-  error "eco: no hold uncertainty in $::env(ECO_SDC)"
-}
-set tile_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == pechora_tile" *] \
-                       -filter "name == clk"]
-set memory_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*" *] \
-                         -filter "name =~ *clk"]
-if {[llength $tile_clock_pins] != 8 || [llength $memory_clock_pins] == 0} {
-  error "eco: found [llength $tile_clock_pins] tile clk pins and [llength $memory_clock_pins] memory clock pins"
-}
 set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $tile_hold_extra}] $tile_clock_pins
 set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $memory_hold_extra}] $memory_clock_pins
 utl::report [format "eco: hold uncertainty %.1f ps at %d tile clk pins, %.1f ps at %d memory clock pins" \
@@ -522,6 +537,7 @@ utl::report [format "eco: hold uncertainty %.1f ps at %d tile clk pins, %.1f ps 
                [expr {$sdc_hold_uncertainty + $memory_hold_extra}] [llength $memory_clock_pins]]
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 10 -skip_pin_swap -verbose
+unset_clock_uncertainty -setup $tile_clock_pins
 unset_clock_uncertainty -hold $tile_clock_pins
 unset_clock_uncertainty -hold $memory_clock_pins
 repair_design_helper
