@@ -123,15 +123,16 @@ $(eval $(call tile_stage,routed-picture,eco,,\
 
 # VIEWS
 # One openroad session per corner, each on the final database with its own
-# extraction. The GDS, netlist and SDC are handed over beside them.
+# extraction, the three side by side. The GDS, netlist and SDC are handed
+# over beside them.
 TILE_VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_SDC=$(CURDIR)/constraints/pechora_tile.sdc \
                 VIEW_SOURCE=$(TILE_ECO_ODB) VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS_DIR)
 
 $(eval $(call tile_stage,views,eco,,\
   flow/views.tcl constraints/pechora_tile.sdc,$(TILE_VIEWS_DIR)/pechora_tile_ff.lib,\
-  $(TILE_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_ss && \
-  $(TILE_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_tt && \
-  $(TILE_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_ff && \
+  { $(TILE_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_ss & slow=$$$$!; \
+    $(TILE_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_tt & typical=$$$$!; \
+    $(TILE_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_ff && wait $$$$slow && wait $$$$typical; } && \
   cp $(TILE_ECO_GDS) $(TILE_VIEWS_DIR)/pechora_tile.gds && \
   cp $(TILE_ECO_DIR)/6_final.v $(TILE_VIEWS_DIR)/pechora_tile.v && \
   cp constraints/pechora_tile.sdc $(TILE_VIEWS_DIR)/pechora_tile.sdc))

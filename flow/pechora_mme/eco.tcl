@@ -479,23 +479,18 @@ set ::env(SLEW_MARGIN) 30
 repair_design_helper
 
 # TILE AND MEMORY MARGINS
-# Flat timing of run p23 at FF (both netlists, each level's sign-off parasitics) read 35 hold misses, down to
-# -14.7 ps, from the feeder's lane-0 weight registers into u_tile_0_0, where the top's timing on the tile's
-# view read +4.6 to +24.9 ps on the same routed paths: the view puts the tile's registers 18 to 26 ps
-# earlier against its data pins than the flat netlist does (14 ps on u_tile_0_2/op_group_last). The views
-# are written with an ideal edge at clk, and up to run p25 a BUFx2 delay buffer drove each tile's clk pin
-# with 103 ps of slew at SS. The clock tree stage now gives each clk pin a BUFx12f of its own, and the hold
-# repair adds tile_hold_extra for what slew is left there.
-# The views' setup and hold arcs at the data pins are single numbers, taken with a BUFx2 driving each pin.
-# The top's long repeater nets reach the tiles' pins with up to 224 ps of slew, which slows the tile's first
-# cell: flat timing of run p25 at SS read -9.8 ps into u_tile_0_0/op_act[19] (179.8 ps of slew at the pin),
-# where the top's timing on the view read +16.4 ps. The tile's clk pins therefore also get tile_setup_extra
-# more setup uncertainty through both repairs, so that the hold repair leaves that margin too.
+# The tile views carry setup and hold tables over clock and data slew, measured with the tile's OCV derates
+# and without a driver at the pins (views.tcl). On the routed top of run p28, timing on such views read
+# within 3.1 ps of flat timing: setup +1.8 against -1.3 ps at SS into u_tile_0_0/op_act[28], under 170 ps
+# of slew, and hold -2.2 against -1.8 ps at FF into u_tile_0_0/op_wgt[41]. The tiles' clk pins get
+# tile_setup_extra and tile_hold_extra more uncertainty through both repairs to cover that. Up to run p28
+# the views had single numbers without the derates, taken behind a BUFx2, and these margins were 40 and
+# 12 ps.
 # Sign-off of p23 read +0.2 ps of hold at scale bank 2's address and write-enable pins, where this repair
 # had left 10 ps by the estimate, so the memories' clock pins get memory_hold_extra.
 # The SDC's uncertainties come back after the repairs.
-set tile_hold_extra 12.0
-set tile_setup_extra 40.0
+set tile_hold_extra 5.0
+set tile_setup_extra 10.0
 set memory_hold_extra 10.0
 set sdc_file [open $::env(ECO_SDC)]
 set sdc_text [read $sdc_file]
