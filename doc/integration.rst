@@ -110,8 +110,11 @@ Hand-off views
    * - LEF
      - Outline, pins, obstructions and the M8 and M9 straps
    * - Liberty, SS and FF
-     - Port timing model at each corner, each written in its own session,
-       from an SDC without a driving cell on ``clk``
+     - Port timing model at each corner, each written in its own session
+       with no driving cell at any input. Clock-to-output arcs are tables of
+       clock slew and load. Setup and hold at the data pins are tables of
+       clock and data slew, measured with the 5% OCV derates and without
+       clock uncertainty, which the next level adds
    * - Netlist
      - Routed Verilog netlist
    * - SPEF

@@ -39,7 +39,8 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/pechora_mme/route_detail.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/pechora_mme/eco.tcl
 TOP_SWAP_INPUTS = $(TOP_STAMPS)/eco flow/pechora_mme/slew_swap.tcl
 TOP_SPLIT_INPUTS = $(TOP_STAMPS)/swap flow/pechora_mme/slew_split.tcl
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/split flow/pechora_mme/layer_rc.tcl $(TOP_TILE_VIEWS)/pechora_tile.gds
+TOP_TRIM_INPUTS = $(TOP_STAMPS)/split flow/pechora_mme/trim.tcl $(TOP_TILE_VIEWS)/pechora_tile_tt.lib
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/trim flow/pechora_mme/layer_rc.tcl $(TOP_TILE_VIEWS)/pechora_tile.gds
 
 # CONTENT STAMPS
 # A stage runs again only when the hash over its inputs' contents differs from its stamp. The stamp of one
@@ -63,7 +64,7 @@ ifeq ($(TOP_TILE_VIEWS),$(CURDIR)/build/flow/pechora_tile/views)
 top-synth: tile-views
 endif
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-swap top-split top-final top-views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-swap top-split top-trim top-final top-views
 
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth)
@@ -119,18 +120,33 @@ TOP_SPLIT_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/slew_split
 
 TOP_SPLIT_COMMANDS = rm -rf $(TOP_SPLIT_DIR) && \
   $(TOP_SPLIT_RUN) SPLIT_STEP=extract RUN_LOG_NAME_STEM=5_6_split_extract && \
-  $(TOP_SPLIT_RUN) SPLIT_STEP=split SPLIT_SDC=$(TOP_RESULTS)/5_route.sdc SPLIT_OUT=$(TOP_RESULTS)/5_route.odb \
+  $(TOP_SPLIT_RUN) SPLIT_STEP=split SPLIT_SDC=$(TOP_RESULTS)/5_route.sdc SPLIT_OUT=$(TOP_RESULTS)/5_6_split.odb \
     RUN_LOG_NAME_STEM=5_6_split
 
 top-split: top-swap
 	$(call top_stage,split,$(TOP_SPLIT_INPUTS),,$(TOP_SPLIT_COMMANDS))
 
-top-final: top-split
+# The trim reads the split's database, mends the last hold and clock slew misses, routes only the nets that
+# it changes, and writes the routed database that the final stage reads (trim.tcl).
+TOP_TRIM_DIR = $(TOP_RESULTS)/trim
+TOP_TRIM_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/trim.tcl TRIM_DIR=$(TOP_TRIM_DIR) \
+               TRIM_SOURCE=$(TOP_RESULTS)/5_6_split.odb TRIM_SDC=$(CURDIR)/constraints/pechora_mme.sdc
+
+TOP_TRIM_COMMANDS = rm -rf $(TOP_TRIM_DIR) && \
+  $(TOP_TRIM_RUN) TRIM_STEP=extract RUN_LOG_NAME_STEM=5_7_trim_extract && \
+  $(TOP_TRIM_RUN) TRIM_STEP=clocks RUN_LOG_NAME_STEM=5_7_trim_clocks \
+    TRIM_TYPICAL_LIBS='$(TOP_TILE_VIEWS)/pechora_tile_tt.lib $(TOP_MEMORY_LIBS)' && \
+  $(TOP_TRIM_RUN) TRIM_STEP=trim TRIM_OUT=$(TOP_RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_7_trim
+
+top-trim: top-split
+	$(call top_stage,trim,$(TOP_TRIM_INPUTS),,$(TOP_TRIM_COMMANDS))
+
+top-final: top-trim
 	$(call top_stage,final,$(TOP_FINAL_INPUTS),do-finish do-gds)
 
 # VIEWS
-# The hand-off views of the whole block, one openroad session per corner, as for the tile. The TT view reads
-# the tile's TT view, which no earlier stage reads.
+# The hand-off views of the whole block, one openroad session per corner side by side, as for the tile. The
+# TT view reads the tile's TT view, which no earlier stage reads.
 TOP_VIEWS_DIR = $(TOP_WORK)/views
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_SDC=$(CURDIR)/constraints/pechora_mme.sdc \
                VIEW_SOURCE=$(TOP_RESULTS)/6_final.odb VIEWS_DIR=$(TOP_VIEWS_DIR)
@@ -143,10 +159,10 @@ top-views: top-final
 	  echo "top views: inputs unchanged"; \
 	else \
 	  rm -f $(TOP_STAMPS)/views && \
-	  $(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_ss && \
-	  $(TOP_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_tt \
-	    VIEW_EXTRA_LIBS='$(TOP_TILE_VIEWS)/pechora_tile_tt.lib $(TOP_MEMORY_LIBS)' && \
-	  $(TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_ff && \
+	  { $(TOP_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=7_views_ss & slow=$$!; \
+	    $(TOP_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=7_views_tt \
+	      VIEW_EXTRA_LIBS='$(TOP_TILE_VIEWS)/pechora_tile_tt.lib $(TOP_MEMORY_LIBS)' & typical=$$!; \
+	    $(TOP_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=7_views_ff && wait $$slow && wait $$typical; } && \
 	  cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/ && \
 	  cp constraints/pechora_mme.sdc $(TOP_VIEWS_DIR)/pechora_mme.sdc && \
 	  echo $$hash > $(TOP_STAMPS)/views; \
