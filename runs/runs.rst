@@ -476,6 +476,39 @@ sources it read.
      - 12,402 placed
      - 1,843 (cells)
      - `top_route`_
+   * - t18
+     - tile
+     - t17 with views of setup and hold tables (16466fc); SIGNOFF PASS pechora_tile, 26 checks
+     - +14.2 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 44,256 routed
+     - 5,745 (cells)
+     - `top_route`_
+   * - p29
+     - top
+     - rebuilt on t18's views, ECO margins at the tiles' clk pins 10 and 5 ps (16466fc), 150 min; SIGNOFF FAIL pechora_mme (hold -0.9 ps at FF, clock slew 60.7 ps at TT); own flat timing passes (SS +4.5 ps, FF hold +2.9 ps)
+     - +7.5 (sign-off)
+     - 0
+     - -0.9 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 11,889 placed
+     - 1,774 (cells)
+     - `top_route`_
+   * - p30
+     - top
+     - p29 with the trim stage (68d337a): two hold buffers and a clock leaf buffer, routed alone; ``make -j4 signoff`` in 61 min; SIGNOFF PASS pechora_mme, 29 checks; own checks pass (flat SS +5.8 ps, FF hold +5.4 ps)
+     - +8.8 (sign-off)
+     - 0
+     - +3.5 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 11,892 placed
+     - 1,774 (cells)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

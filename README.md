@@ -14,59 +14,61 @@ credit-based streams on the north edge.
 
 The routed tile (139.6 x 69.8 um, runs t15 and t16): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
-clock wires in white. The routed top (565.0 x 197.6 um, run p28,
+clock wires in white. The routed top (565.0 x 197.6 um, run p30,
 signal layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
 near row on M7 above the port windows.
 
 ## Targets and results
 
-Both levels are signed off. `make -j4 signoff JOBS=12 TOP_CORES=12
-SIGNOFF_FLAGS=--record` ran end to end at commit 836a155 from an empty
-build folder in 170 minutes (runs t17 and p27), and again at commit
-7fbbd2c on that build folder in 81 minutes (run p28), where only the top's
-last stages ran again. The tile (t17): SIGNOFF PASS pechora_tile, 26
-checks passed. The top (p28): `signoff run signoff/pechora_mme.toml -j 10
---record` printed SIGNOFF PASS pechora_mme, 29 checks passed, with setup
-+13.5 ps at SS, hold +7.1 ps at FF, port registers within 36.6 ps of the
-mean clock arrival (limit 45.45 ps), worst slew 289.9 ps (limit 320 ps),
-IR drop 1.95%, DRC 0 and LVS passed; `runs/signoff.csv` holds the
-recorded figures. (The sign-off inside the target failed only on the
-pending row of `electrical`, which no longer held anything, and the row
-was removed.) The top's flow is that of commits b8c5ac2 and 7fbbd2c: a
-BUFx12f of its own drives each tile's `clk` pin; the routed-database ECO
-(port registers moved down the clock tree, a buffer beside each
-far-reaching register output, repair_design to 30% under the slew limit,
-setup and hold repair with margins at the tiles' and memories' clock
-pins) is routed once more whole; LVT twins, which share their layout, go
-to the slowest repeaters; and a net still over 290 ps gets a buffer at the
-middle of its long leg, with only that net routed again
-(`runs/top_route.rst`, runs p22 to p28). The project's own flat timing
-across both levels fails by 1.3 ps of setup at SS and 1.8 ps of hold at FF
-(Open, `signoff/pending`). Figures name the run that made them; figures
-that rest on the fake memories' typical-only view are estimates.
+Both levels are signed off, and the project's own checks pass at both.
+`make -j4 signoff JOBS=12 TOP_CORES=12 SIGNOFF_FLAGS=--record` ran end to
+end at commit 68d337a on the build folder of run p29, where every stage
+through the top's trim kept its result (runs t18 and p30). The tile (t18):
+SIGNOFF PASS pechora_tile, 26 checks passed. The top (p30): SIGNOFF PASS
+pechora_mme, 29 checks passed, with setup +8.8 ps at SS, hold +3.5 ps at
+FF, port registers within 28.6 ps of the mean clock arrival (limit 45.45
+ps), worst slew 281.5 ps (limit 320 ps), clock slew 46.8 ps at TT (limit
+60 ps), IR drop 1.95%, DRC 0 and LVS passed; `runs/signoff.csv` holds the
+recorded figures. Flat timing across both levels passes: setup +5.8 ps
+at SS and hold +5.4 ps at FF. The top was built again from synthesis
+in run p29 (commit 16466fc, 150 minutes) on tile views whose setup and
+hold at the data pins are tables of clock and data slew, measured with the
+OCV derates; the scalar views of earlier runs read 15 ps of setup and 9 ps
+of hold better than flat timing. The top's flow: a BUFx12f of its own
+drives each tile's `clk` pin; the routed-database ECO (port registers
+moved down the clock tree, a buffer beside each far-reaching register
+output, repair_design to 30% under the slew limit, setup and hold repair
+with 10 and 5 ps more uncertainty at the tiles' clock pins) is routed once
+more whole; LVT twins, which share their layout, go to the slowest
+repeaters; a net still over 290 ps gets a buffer at the middle of its long
+leg; and a trim stage repairs the last hold and clock slew misses against
+the project's SDC, read on the routed clock tree. The last two route only
+the nets they change (`runs/top_route.rst`, runs p22 to p30). Figures name
+the run that made them; figures that rest on the fake memories'
+typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +13.5 ps (`signoff`); flat across both levels -1.3 ps (`scripts/flat_timing.tcl`, open) | t17 (836a155), p28 (7fbbd2c) |
-| clock, shift mode | 10 ns | top +7.52 ns at SS (`signoff`); tile met in `signoff`; hold as below | t17, p28 |
-| hold | met at FF | tile +6.3 ps, top +7.1 ps (`signoff`); flat across both levels -1.8 ps (open) | t17, p28 |
-| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 36.6 ps of the mean clock arrival at SS (limit 45.45 ps) | p28 |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +8.8 ps (`signoff`); flat across both levels +5.8 ps (`scripts/flat_timing.tcl`) | t18 (16466fc), p30 (68d337a) |
+| clock, shift mode | 10 ns | top +7.48 ns at SS (`signoff`); tile met in `signoff`; hold as below | t18, p30 |
+| hold | met at FF | tile +6.3 ps, top +3.5 ps (`signoff`); flat across both levels +5.4 ps | t18, p30 |
+| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 28.6 ps of the mean clock arrival (limit 45.45 ps) | p30 |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
-| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p28 |
-| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 12,402 (`scripts/slvt_share.tcl`, routed) | t17, p28 |
-| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t17, p28 |
+| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p30 |
+| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,892 (`scripts/slvt_share.tcl`, routed) | t18, p30 |
+| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t18, p30 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
-| idle power | at most 15% of full load | 7.70% of full-load standard-cell power at SS (final netlists with their SPEF) | `scripts/power_ratio`, p28 and t17 |
-| 2 of 8 rows power | at most 45% of full load | 38.02% (same run) | `scripts/power_ratio`, p28 and t17 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 1.95% (12.3 mV, worse rail) from bumps on its M9 straps | t15, p28 |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t17, p28, CI |
+| idle power | at most 15% of full load | 7.45% of full-load standard-cell power at SS (final netlists with their SPEF) | `scripts/power_ratio`, p30 and t18 |
+| 2 of 8 rows power | at most 45% of full load | 37.78% (same run) | `scripts/power_ratio`, p30 and t18 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 1.95% (12.3 mV, worse rail) from bumps on its M9 straps | t15, p30 |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t18, p30, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
-| slew | 320 ps at every pin | tile met (`signoff`); top met, worst 289.9 ps at SS (`signoff`; p27 had one pin at 383.6 ps, before the slew split) | t17, p28 |
-| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS (metal traced to pins) passed at both | t17, p28 |
+| slew | 320 ps at every pin | tile met (`signoff`); top met, worst 281.5 ps at SS (`signoff`) | t18, p30 |
+| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS (metal traced to pins) passed at both | t18, p30 |
 
 ## RTL freeze
 
-The RTL is frozen at commit cac3638, the RTL of runs t10 to t17 and p7 to p28.
+The RTL is frozen at commit cac3638, the RTL of runs t10 to t18 and p7 to p30.
 The runs so far call for floorplan, power-grid and clock-tree changes, not
 RTL changes.
 
@@ -76,32 +78,26 @@ RTL changes.
   routes the design whole (an incremental route stopped with DRT-1231 in
   run p19), and the whole reroute moves the slew of nets it leaves alone:
   on p27 by a factor of 1.00 at the median, 1.55 at the 99th percentile
-  and up to 2.58 over 3,812 nets, one pin to 383.6 ps. The slew split
-  stage mends what is left over on the routed database, routing only the
-  split nets (p28: one net, 0 violations). Whether the ECO's own repairs
+  and up to 2.58 over 3,812 nets, one pin to 383.6 ps. The slew split and
+  trim stages mend what is left over on the routed database and route only
+  the nets they change (p28: one net split; p29: two hold buffers and one
+  clock buffer, 0 violations in 25 minutes). Whether the ECO's own repairs
   could be routed that way too, without the whole reroute, was not tried.
-- Flat timing across both levels (`scripts/flat_timing.tcl`, eight tile
-  copies, each level's sign-off netlist and SPEF; `signoff/pending`) fails
-  on p27: setup -2.1 ps at SS from `u_feeder.g_act[0].act_q[28]` to
-  `u_tile_0_0/u_input/g_row[1].row_activation[12]` (p25: -9.8 ps), and
-  hold -2.4 ps at FF from `u_feeder.g_wgt[0].wgt_q[41]` to
-  `u_tile_0_0/u_input/weight[41]`, where the top's sign-off on the tile
-  views reads +14.6 and +6.7 ps worst; on p28 the same paths read -1.3
-  and -1.8 ps. The tile's views give single-number
-  arcs at its data pins, taken with a BUFx2 driving each pin and an ideal
-  edge at `clk`. Since commit b8c5ac2 a BUFx12f of its own drives each
-  tile's `clk` pin (p25: the last BUFx2 of the delay chain, 103 ps of slew
-  at SS), and the ECO repairs with 40 ps more setup and 12 ps more hold
-  uncertainty at the tiles' `clk` pins (p25: 30 ps of hold margin). The
-  setup path that fails still carries two HB4xp67 hold cells, 270 ps at
-  SS. Margins only move the miss around; views whose arcs follow the
-  input slew would answer it, and writing them rebuilds the top. The same optimism holds for shift-mode
-  hold at the tiles' `scan_in` pins, which flat timing (functional mode)
-  does not judge: the ECO's hold repair left `u_tile_0_2/scan_in[1]` 5.4 ps
-  inside its widened margin on p27 and p28. Flat timing leaves port paths to the
-  top's sign-off, since in a flat session the port budgets' reference
-  register is chosen over the tiles' flops as well; it prints them without
-  judging them.
+- The ECO, the slew swap and the split read the SDC that the flow wrote
+  after the clock tree, whose port budgets count from a register chosen
+  before the ECO moves the port registers' clocks. On p29 they read the
+  hold of `scan_in[5]` to `u_tile_0_2/scan_in[1]` over 4 ps better than
+  sign-off (-0.9 ps). The trim stage reads the project's SDC on the routed
+  clock tree and repaired it (p30: +3.5 ps at sign-off), but the ECO's own
+  repairs still judge port paths against the older reference.
+- The tile views' setup and hold tables are measured with an ideal ramp at
+  each pin, so they leave out the top's wire beyond the pin. On p28's
+  routed top they read setup 3.1 ps better than flat timing at SS and hold
+  0.4 ps worse at FF; the ECO's 10 and 5 ps of extra uncertainty at the
+  tiles' clock pins cover that. Flat timing leaves port paths to the top's
+  sign-off, since in a flat session the port budgets' reference register
+  is chosen over the tiles' flops as well; it prints them without judging
+  them.
 - The top's DRC ran on 228 of the die's 1,140 windows, as the command draws
   them.
 - The tile's control mutants miss the release bar by its own bench: the top
@@ -160,7 +156,7 @@ Other targets:
 |---|---|
 | `make tile-place`, `make tile-cts`, `make tile-route`, `make tile-final` | tile stages |
 | `make tile-eco`, `make tile-views` | the tile's setup ECO, then its GDS, LEF, Liberty (SS, TT, FF), SPEF, netlist and SDC |
-| `make top-synth` ... `make top-grt`, `make top-route`, `make top-eco`, `make top-swap`, `make top-split`, `make top-final` | top stages; `top-grt` stops after global routing, for judging a run; `top-eco` repairs slew, timing and slow clock leaves on the routed database; `top-swap` gives RVT buffers over 290 ps of slew their LVT twins without moving a wire; `top-split` splits a net still over 290 ps with a buffer and routes only the split nets |
+| `make top-synth` ... `make top-grt`, `make top-route`, `make top-eco`, `make top-swap`, `make top-split`, `make top-trim`, `make top-final` | top stages; `top-grt` stops after global routing, for judging a run; `top-eco` repairs slew, timing and slow clock leaves on the routed database; `top-swap` gives RVT buffers over 290 ps of slew their LVT twins without moving a wire; `top-split` splits a net still over 290 ps with a buffer and routes only the split nets; `top-trim` repairs hold and clock leaves over 58 ps at TT against the project's SDC and routes only the changed nets |
 | `make top-views` | the top's hand-off views, as for the tile |
 | `make checks` | the project's own checks on the sign-off outputs |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then `make checks`; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `-j4` runs the checks side by side |
