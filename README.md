@@ -102,7 +102,9 @@ RTL changes.
   them.
 - The tile's control mutants miss the release bar by its own bench: the top
   bench alone catches 12 of 20 (bar 14) and 27 of 30 over all modules
-  (`signoff run signoff/pechora_tile.toml`, bench at 0e93526). The seven
+  (`signoff run signoff/pechora_tile.toml`, bench at 0e93526). At commit
+  4a0866b, `signoff run --release` printed SIGNOFF FAIL pechora_tile on
+  this alone (26 checks passed) and SIGNOFF PASS pechora_mme (30 checks). The seven
   control mutants that only the tile bench catches change the tile's coarse
   clock gate or busy bit, the zero load of an empty row, the order of the
   accumulator slots, or flags that a reset of 16 cycles or the next handoff
