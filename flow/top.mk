@@ -36,7 +36,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place flow/pechora_mme/cts_pre.tcl flow/pechora_m
                  flow/pechora_mme/tile_insertion.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts flow/pechora_mme/route_layers.tcl flow/route_repair.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt flow/pechora_mme/route_detail.tcl
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/pechora_mme/eco.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route flow/pechora_mme/eco.tcl flow/pechora_mme/eco_procs.tcl \
+                 flow/pechora_mme/eco_repair.tcl
 TOP_SWAP_INPUTS = $(TOP_STAMPS)/eco flow/pechora_mme/slew_swap.tcl
 TOP_SPLIT_INPUTS = $(TOP_STAMPS)/swap flow/pechora_mme/slew_split.tcl
 TOP_TRIM_INPUTS = $(TOP_STAMPS)/split flow/pechora_mme/trim.tcl $(TOP_TILE_VIEWS)/pechora_tile_tt.lib
@@ -85,17 +86,19 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# The slew ECO reads the filled database of the route stage and writes the routed database 5_4_eco.odb
-# (eco.tcl), so that a rerun starts again from the router's result. The slew swap reads that and writes the
-# routed database that the final stage reads (slew_swap.tcl).
+# The slew ECO reads the filled database of the route stage and writes the routed database 5_4_eco.odb, so
+# that a rerun starts again from the router's result. Its clock changes (eco.tcl) and its repairs
+# (eco_repair.tcl) run in sessions of their own, so that the repairs read the SDC on the changed clock tree.
+# The slew swap reads that and writes the routed database that the final stage reads (slew_swap.tcl).
 TOP_ECO_DIR = $(TOP_RESULTS)/eco
-TOP_ECO_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/eco.tcl ECO_DIR=$(TOP_ECO_DIR) \
-              ECO_SOURCE=$(TOP_RESULTS)/5_3_fillcell.odb
+TOP_ECO_RUN = $(TOP_ORFS) run ECO_DIR=$(TOP_ECO_DIR) ECO_SOURCE=$(TOP_RESULTS)/5_3_fillcell.odb \
+              ECO_SDC=$(CURDIR)/constraints/pechora_mme.sdc
 
 TOP_ECO_COMMANDS = rm -rf $(TOP_ECO_DIR) && \
-  $(TOP_ECO_RUN) ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && \
-  $(TOP_ECO_RUN) ECO_STEP=repair ECO_SDC=$(TOP_RESULTS)/5_route.sdc ECO_OUT=$(TOP_RESULTS)/5_4_eco.odb \
-    RUN_LOG_NAME_STEM=5_4_eco
+  $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/eco.tcl ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract && \
+  $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/eco.tcl ECO_STEP=clocks RUN_LOG_NAME_STEM=5_4_eco_clocks && \
+  $(TOP_ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/pechora_mme/eco_repair.tcl ECO_STEP=repair \
+    ECO_OUT=$(TOP_RESULTS)/5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco
 
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_INPUTS),,$(TOP_ECO_COMMANDS))
