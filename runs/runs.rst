@@ -509,6 +509,28 @@ sources it read.
      - 11,892 placed
      - 1,774 (cells)
      - `top_route`_
+   * - p31
+     - both
+     - ``make -j4 signoff`` in a fresh clone from an empty build folder, bdf0841 through the top's route, then 5f4345e; tile and top databases through the route byte-identical to t18's and p29's, ECO and trim figures equal to p32's
+     - P31SETUP
+     - 0
+     - P31HOLD
+     - 0
+     - P31DRC
+     - 11,892 placed
+     - 1,774 (cells)
+     - `top_route`_
+   * - p32
+     - top
+     - p30's build at 5f4345e: ECO repairs read the project's SDC on the routed tree, trim adds one hold buffer (two in p29); ``make -j4 signoff``; SIGNOFF PASS pechora_mme, 30 checks, and pechora_tile, 27 checks; own checks pass (flat SS +6.7 ps, FF hold +6.3 ps)
+     - +6.7 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 11,892 placed
+     - 1,774 (cells)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

@@ -21,16 +21,18 @@ near row on M7 above the port windows.
 ## Targets and results
 
 Both levels are signed off, and the project's own checks pass at both.
-`make -j4 signoff JOBS=12 TOP_CORES=12 SIGNOFF_FLAGS=--record` ran end to
-end at commit 68d337a on the build folder of run p29, where every stage
-through the top's trim kept its result (runs t18 and p30). The tile (t18):
-SIGNOFF PASS pechora_tile, 26 checks passed. The top (p30): SIGNOFF PASS
-pechora_mme, 29 checks passed, with setup +8.8 ps at SS, hold +3.5 ps at
-FF, port registers within 28.6 ps of the mean clock arrival (limit 45.45
-ps), worst slew 281.5 ps (limit 320 ps), clock slew 46.8 ps at TT (limit
-60 ps), IR drop 1.95%, DRC 0 and LVS passed; `runs/signoff.csv` holds the
-recorded figures. Flat timing across both levels passes: setup +5.8 ps
-at SS and hold +5.4 ps at FF. The top was built again from synthesis
+`make -j4 signoff` ran end to end at commit 5f4345e (run p32) on the build
+folder of run p30, where every stage through the top's route kept its
+result and the ECO and all later stages ran again. The tile (t18's
+database): SIGNOFF PASS pechora_tile, 27 checks passed. The top (p32):
+SIGNOFF PASS pechora_mme, 30 checks passed, with setup +6.7 ps at SS,
+hold +9.6 ps at FF, port registers within 29.7 ps of the mean clock
+arrival (limit 45.45 ps), worst slew 281.3 ps (limit 320 ps), clock slew
+46.8 ps at TT (limit 60 ps), IR drop 1.95%, DRC 0 and LVS passed. Flat
+timing across both levels passes: setup +6.7 ps at SS and hold +6.3 ps
+at FF. From an empty build folder (run p31, a fresh clone), the tile's
+netlist, views and database and the top's databases through its route
+came out byte-identical to those that p32 read. The top was built again from synthesis
 in run p29 (commit 16466fc, 150 minutes) on tile views whose setup and
 hold at the data pins are tables of clock and data slew, measured with the
 OCV derates; the scalar views of earlier runs read 15 ps of setup and 9 ps
@@ -38,37 +40,38 @@ of hold better than flat timing. The top's flow: a BUFx12f of its own
 drives each tile's `clk` pin; the routed-database ECO (port registers
 moved down the clock tree, a buffer beside each far-reaching register
 output, repair_design to 30% under the slew limit, setup and hold repair
-with 10 and 5 ps more uncertainty at the tiles' clock pins) is routed once
-more whole; LVT twins, which share their layout, go to the slowest
+with 10 and 5 ps more uncertainty at the tiles' clock pins, against the
+project's SDC read on the routed and changed tree) is routed once more
+whole; LVT twins, which share their layout, go to the slowest
 repeaters; a net still over 290 ps gets a buffer at the middle of its long
 leg; and a trim stage repairs the last hold and clock slew misses against
 the project's SDC, read on the routed clock tree. The last two route only
-the nets they change (`runs/top_route.rst`, runs p22 to p30). Figures name
+the nets they change (`runs/top_route.rst`, runs p22 to p32). Figures name
 the run that made them; figures that rest on the fake memories'
 typical-only view are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +8.8 ps (`signoff`); flat across both levels +5.8 ps (`scripts/flat_timing.tcl`) | t18 (16466fc), p30 (68d337a) |
-| clock, shift mode | 10 ns | top +7.48 ns at SS (`signoff`); tile met in `signoff`; hold as below | t18, p30 |
-| hold | met at FF | tile +6.3 ps, top +3.5 ps (`signoff`); flat across both levels +5.4 ps | t18, p30 |
-| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 28.6 ps of the mean clock arrival (limit 45.45 ps) | p30 |
+| clock, func mode | 909 ps at SS with OCV | tile +14.2 ps, top +6.7 ps (`signoff`); flat across both levels +6.7 ps (`scripts/flat_timing.tcl`) | t18 (16466fc), p32 (5f4345e) |
+| clock, shift mode | 10 ns | top +7.50 ns at SS (`signoff`); tile met in `signoff`; hold as below | t18, p32 |
+| hold | met at FF | tile +6.3 ps, top +9.6 ps (`signoff`); flat across both levels +6.3 ps | t18, p32 |
+| stream input / credit output budgets | 360 ps / 410 ps | in the SDC; `signoff` slack and port checks; port registers within 29.7 ps of the mean clock arrival (limit 45.45 ps) | p32 |
 | tile outline | 2:1, 58%, ports on one long edge, M1 to M6 | 139.602 x 69.801 um, 60.7% of the core after routing, 241 ports on the north edge | t12 |
-| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p30 |
-| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,892 (`scripts/slvt_share.tcl`, routed) | t18, p30 |
-| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t18, p30 |
+| top channels | at most 10 um | 2.19 um between tile columns, 9.85 um between tile rows (`scripts/utilization.tcl` on the routed top) | p32 |
+| SLVT share | at most 28% of cells | tile 0.52% of 44,256, top 0.00% of 11,892 (`scripts/slvt_share.tcl`, routed) | t18, p32 |
+| gated flops | at least 92% | tile 99.98% of 4,102, top 99.35% of 1,835 (`scripts/gated_flops.tcl`, routed) | t18, p32 |
 | throughput share | at least 0.935 | 0.939 (240.5 of 256 MAC per cycle) | `+test=workload`, `signoff` bench |
-| idle power | at most 15% of full load | 7.45% of full-load standard-cell power at SS (final netlists with their SPEF) | `scripts/power_ratio`, p30 and t18 |
-| 2 of 8 rows power | at most 45% of full load | 37.78% (same run) | `scripts/power_ratio`, p30 and t18 |
-| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 1.95% (12.3 mV, worse rail) from bumps on its M9 straps | t15, p30 |
-| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t18, p30, CI |
+| idle power | at most 15% of full load | 7.45% of full-load standard-cell power at SS (final netlists with their SPEF) | `scripts/power_ratio`, p32 and t18 |
+| 2 of 8 rows power | at most 45% of full load | 37.78% (same run) | `scripts/power_ratio`, p32 and t18 |
+| static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.37% VDD, 0.35% VSS; top 1.95% (12.3 mV, worse rail) from bumps on its M9 straps | t15, p32 |
+| mutants | 26 of 30, 14 of 20 | passed at both levels (`signoff`; tile 30 of 30, 19 of 20; top 30 of 30, 19 of 20). The tile's own bench (the top bench) alone, which binds at a release: 27 of 30, 12 of 20 | t18, p32, CI |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff`, CI |
-| slew | 320 ps at every pin | tile met (`signoff`); top met, worst 281.5 ps at SS (`signoff`) | t18, p30 |
-| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS (metal traced to pins) passed at both | t18, p30 |
+| slew | 320 ps at every pin | tile met (`signoff`); top met, worst 281.3 ps at SS (`signoff`) | t18, p32 |
+| DRC, LVS | no class beyond a stock block's | 0 violations at both levels; LVS (metal traced to pins) passed at both | t18, p32 |
 
 ## RTL freeze
 
-The RTL is frozen at commit cac3638, the RTL of runs t10 to t18 and p7 to p30.
+The RTL is frozen at commit cac3638, the RTL of runs t10 to t18 and p7 to p32.
 The runs so far call for floorplan, power-grid and clock-tree changes, not
 RTL changes.
 
@@ -83,13 +86,13 @@ RTL changes.
   the nets they change (p28: one net split; p29: two hold buffers and one
   clock buffer, 0 violations in 25 minutes). Whether the ECO's own repairs
   could be routed that way too, without the whole reroute, was not tried.
-- The ECO, the slew swap and the split read the SDC that the flow wrote
-  after the clock tree, whose port budgets count from a register chosen
-  before the ECO moves the port registers' clocks. On p29 they read the
-  hold of `scan_in[5]` to `u_tile_0_2/scan_in[1]` over 4 ps better than
-  sign-off (-0.9 ps). The trim stage reads the project's SDC on the routed
-  clock tree and repaired it (p30: +3.5 ps at sign-off), but the ECO's own
-  repairs still judge port paths against the older reference.
+- The slew swap and the split still read the SDC that the flow wrote
+  after the clock tree, whose port budgets count from the register nearest
+  the mean arrival on the tree's estimated wire. They repair slew and swap
+  Vt by setup slack, so only their setup figures for port paths rest on
+  that reference. The ECO's repairs and the trim read the project's SDC on
+  the routed tree (p32: hold at the trim's start +2.9 ps, where p29 read
+  -0.5 ps).
 - The tile views' setup and hold tables are measured with an ideal ramp at
   each pin, so they leave out the top's wire beyond the pin. On p28's
   routed top they read setup 3.1 ps better than flat timing at SS and hold
@@ -112,6 +115,17 @@ RTL changes.
   are the tile's lost reset (its work in flight ends before the first beat
   after a reset), the zero load of an empty row, and the promotion of an
   empty row 0 (the drain sends +0 for it).
+  A check of the tiles' coarse clock gates in the top bench's idle run,
+  through a probe bound into each gate cell, was tried on the working tree
+  and not kept. With it the top bench caught the four busy-term and gate
+  survivors of the release draw (control 75% of the ordinary draw by the
+  top bench alone), but sign-off's design check refuses a main bench that
+  reaches inside the design (`bench/inside`), and its gate-level runs of the
+  tile inline the gate cells, so the probe found no gate there. The other
+  four survivors (the lost resets of the final stage and the context, two
+  handoff-bookkeeping terms) show at the top's ports only under a reset
+  shorter than 16 cycles or handoffs closer than 16 cycles, which the
+  interface rules out.
 - Known mutant survivors: in the tile, `context_load` stuck at 0 in the
   update of `next_column`, which shows only when two handoffs come less than
   16 cycles apart, which the interface rules out; at the top, `op_valid |
