@@ -511,12 +511,12 @@ sources it read.
      - `top_route`_
    * - p31
      - both
-     - ``make -j4 signoff`` in a fresh clone from an empty build folder, bdf0841 through the top's route, then 5f4345e; tile and top databases through the route byte-identical to t18's and p29's, top's routed and final databases byte-identical to p32's; SIGNOFF PASS pechora_tile (25 checks, lock and record not applicable in the clone); at the time of writing the top's sign-off had passed every check but DRC, which was still running
+     - ``make -j4 signoff`` in a fresh clone from an empty build folder, bdf0841 through the top's route, then 5f4345e; tile and top databases through the route byte-identical to t18's and p29's, top's routed and final databases byte-identical to p32's; SIGNOFF PASS pechora_tile (25 checks) and pechora_mme (28 checks), lock and record not applicable in the clone; own checks still running at the time of writing
      - as p32
      - 0
      - as p32
      - 0
-     - 0 (router)
+     - 0 (router), 0 (sign-off)
      - 11,892 placed
      - 1,774 (cells)
      - `top_route`_

@@ -32,7 +32,9 @@ arrival (limit 45.45 ps), worst slew 281.3 ps (limit 320 ps), clock slew
 timing across both levels passes: setup +6.7 ps at SS and hold +6.3 ps
 at FF. From an empty build folder (run p31, a fresh clone), the tile's
 netlist, views and database and the top's routed and final databases
-came out byte-identical to p32's. The top was built again from synthesis
+came out byte-identical to p32's, and sign-off passed there at both
+levels. On p32's build, `signoff run --release` printed SIGNOFF PASS
+pechora_mme (30 checks). The top was built again from synthesis
 in run p29 (commit 16466fc, 150 minutes) on tile views whose setup and
 hold at the data pins are tables of clock and data slew, measured with the
 OCV derates; the scalar views of earlier runs read 15 ps of setup and 9 ps
@@ -101,10 +103,10 @@ RTL changes.
   sign-off, since in a flat session the port budgets' reference register
   is chosen over the tiles' flops as well; it prints them without judging
   them.
-- Run p31, from an empty build folder, had passed every check of the
-  top's sign-off except DRC, which was still running, when this was
-  written, and the project's checks had not run in that clone. Its routed
-  and final databases are byte-identical to p32's, which passed both.
+- Run p31, from an empty build folder, printed SIGNOFF PASS at both
+  levels in its clone, but the project's checks had not finished there
+  when this was written. Its routed and final databases are
+  byte-identical to p32's, where they passed.
 - The top's DRC ran on 228 of the die's 1,140 windows, as the command draws
   them.
 - The tile's control mutants miss the release bar by its own bench: the top
