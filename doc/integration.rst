@@ -62,6 +62,8 @@ Obligations of the partners
   beat it has credited, since there is no ready signal.
 * ``err_framing`` is sticky until the next reset and should be visible to
   the die's error reporting.
+* The die lands its supply bumps on the macro's M9 straps in the pattern
+  given under Power below.
 
 The credit and framing rules in full are in the Pechora-MME interface
 description.
@@ -85,11 +87,29 @@ Power
 =====
 
 Signals route on M1 to M7 inside the macro, and M8 and M9 carry VDD and VSS
-as straps over the whole block. The die's grid connects to the M9 straps, and
-no die signal can cross the macro. The macro's static IR figure is measured
-from feed points on those straps, and its limit is 3% per rail, shared as
-0.5% in the tiles and 2.5% in the top. The die's own drop to the straps comes on
-top of it. Each memory counts 3 mW in the IR analysis.
+as straps over the whole block, a pair every 5.4 um. No die signal can cross
+the macro. The static IR limit is 3% per rail, shared as 0.5% in the tiles
+and 2.5% in the top, and the die's own drop to the straps comes on top of it.
+Each memory counts 3 mW in the IR analysis.
+
+Above M9 the kit has only the pad layer, so the die must land its supply bumps
+on the M9 straps. The top's figure (1.95% in run p32) was computed with ideal
+sources standing for these bumps:
+
+* 16 um pads, each over three M9 straps of its own net (two at the west
+  edge), which the analysis feeds at four points 4 um apart under the pad.
+* Pads centred on strap pairs 0, 8, 16 and so on to 96, counted from the
+  west (pair 0 has VSS at x = 6.0 um and VDD at 8.7 um), which is one bump
+  every 43.2 um along a row.
+* Rows at y = 28, 74, 120 and 166 um from the south edge, 46 um apart.
+* VDD and VSS alternating along each row and from row to row, as a
+  checkerboard, with VDD at the west end of the rows at y = 28 and 120 um.
+  That gives 26 bumps per rail.
+
+The macro's IR share holds for this pattern or a denser one. A coarser or
+different bump map needs the IR analysis repeated with its own feed points
+(``scripts/power_sources.py`` writes them into the top's sign-off
+configuration).
 
 Standard-cell power at idle, with 2 of 8 token rows filled and at full load
 comes from the power-ratio script on the idle, partial and workload bench

@@ -86,12 +86,12 @@ BUFx2_ASAP7_75t_R and each output loaded with 4 fF.
    * - ``res_last``
      - out
      - 1
-     - Last result beat of a pass.
+     - Last result beat of a pass. Read only with ``res_valid``.
      - 410 ps
    * - ``res_data``
      - out
      - 128
-     - Eight BF16 results.
+     - Eight BF16 results. Read only with ``res_valid``.
      - 410 ps
    * - ``res_credit``
      - in
@@ -259,6 +259,9 @@ counted apart.
   holds, from the cycle after the pulse on.
 * For each stream, credits owed by the engine, credits held by the sender and
   beats accepted but not yet freed always add up to 128.
+* When the sequencer reads a beat at once, its credit pulse comes 5 cycles
+  after the beat was presented, unless earlier credits owed are still going
+  out one per cycle.
 * The two input streams are independent. A sender must not hold back one
   stream until the other has been accepted, and either stream may run ahead
   of the other.
@@ -285,9 +288,13 @@ Result order
 
 Passes give their results in the order of their configuration beats. Within a
 pass the beats come in order 0 to 15, in consecutive cycles, with
-``res_last`` on beat 15. The latency from the last operand beat of a pass to
-its first result beat is fixed by the pipeline and is not part of the
-interface.
+``res_last`` on beat 15.
+
+The first result beat of a pass comes 19 cycles after the cycle in which its
+final operand pair is complete at the ports (the later of the two final beats
+is presented), for every G, mask and value. This holds when the sequencer
+reads that pair at once. While earlier reads or missing result credits hold
+the sequencer up, the beat comes later by as many cycles.
 
 
 Framing rule
@@ -304,7 +311,9 @@ follows the same rule, so misframed traffic has exact expected results.
 2. The ``last`` bit of every beat read is compared with its expected value,
    which is 1 on the final operand beat of the pass and 0 on every other beat,
    configuration and scale beats included. A pair is read, and compared, only
-   when both of its beats are in the buffers.
+   when both of its beats are in the buffers. The first operand pair of a
+   pass's last group is read, and compared, only once 16 result credits are
+   reserved.
 3. At the first mismatch the engine halts and raises ``err_framing``. The read
    with the mismatch (a configuration beat, a scale pair or an operand pair) is
    not issued to the tiles, and no configuration, scale or operand beat is
@@ -317,6 +326,13 @@ follows the same rule, so misframed traffic has exact expected results.
    halted pass had reserved are not given back.
 5. A beat without credit and a reserved configuration bit raise
    ``err_framing`` and do not halt the engine.
+
+``err_framing`` rises 3 cycles after a beat without credit is presented. A
+wrong ``last`` bit raises it 4 cycles, and a reserved configuration bit 6
+cycles, after the read is complete at the ports (the configuration beat is
+presented, or the later beat of a pair), when the sequencer reads it at once.
+A read that waits for earlier reads or for result credits raises it later by
+as many cycles.
 
 Since every mismatch halts, both streams always start a pass on the first beat
 of that pass.
@@ -341,10 +357,14 @@ ports they mean:
   is the first cycle with ``rst_n`` high.
 * The sender and the receiver take the same ``rst_n`` and clear their credits
   in the same cycle. The sender holds no credit in cycle 0.
+* In the first 2 cycles with ``rst_n`` low, ``act_credit`` and
+  ``wgt_credit`` can still pulse. A result pass that is being sent goes on
+  for the first 3 (``res_valid``, ``res_last`` and ``res_data``). The
+  partners are in reset then and ignore them.
+* ``err_framing`` is 0 from the third cycle with ``rst_n`` low until an
+  error, and ``res_valid`` is 0 from the fourth until a pass completes.
 * A beat presented in cycle 0 is dropped and raises ``err_framing``. A
   ``res_credit`` pulse in cycle 0 is counted. One during reset is not.
-* From cycle 1, ``err_framing`` is 0 until an error and ``res_valid`` is 0
-  until a pass completes.
 * ``act_credit`` and ``wgt_credit`` pulse in every cycle from 8 to 135
   (128 each), and go on without a gap while freed entries add more. The first
   beat can therefore be accepted in cycle 9.

@@ -331,6 +331,15 @@ from a register one cycle ahead (a tile's input ports count, since they are
 fed from the top's feeder registers), and each gate is placed beside its
 flops, because at 1.1 GHz every gate enable is a critical path.
 
+The ingress lane gates are the one exception. Their enables are ``act_valid``
+and ``wgt_valid`` straight from the ports (two gates on ``act_valid`` and
+four on ``wgt_valid``, each in front of 64 data flops, lane 0 also in front
+of the ``last`` bit), so the data registers load only in the cycle of a beat.
+The gate needs its enable only before the rising edge at its clock pin, which
+leads the port registers by the insertion delay of the gated subtree. The
+ingress stands beside the pins, so these paths fit the input budget, and
+sign-off times them against it.
+
 Flops are swapped to SDFH scan flops and stitched into chains by location in
 the project's scripts, two chains per tile and one in the top (17 at the top's
 ports, about 2,000 flops each). Until stitching, the scan outputs are tied low
@@ -354,6 +363,11 @@ for at least 16 cycles.
 
    * - Cycle
      - Behaviour
+   * - first 3 with ``rst_n`` low
+     - Credit pulses can still come in the first 2 and result beats in all 3.
+       The partners are in reset and ignore them. ``err_framing`` is 0 from
+       the third until an error, and ``res_valid`` is 0 from the fourth until
+       a pass completes.
    * - before 0
      - Everything in flight is discarded (buffered beats, passes in the tiles,
        result beats not yet sent, credits held). ``res_credit`` pulses are not
@@ -362,9 +376,6 @@ for at least 16 cycles.
      - The port stage sees its inputs. A beat finds the sender without credit,
        so it is dropped and raises ``err_framing``. A ``res_credit`` pulse is
        counted.
-   * - 1 and later
-     - ``err_framing`` is 0 until an error. ``res_valid`` is 0 until a pass
-       completes.
    * - 0 to 7
      - No credit pulse.
    * - 8 to 135
@@ -372,8 +383,9 @@ for at least 16 cycles.
        continuing without a gap while freed entries add more.
 
 The registers behind the port stage leave reset later, which is why the first
-credit comes at cycle 8 (RESET_CREDIT_CYCLE in ``pechora_pkg``). No credit is
-granted and no result is sent while any register behind a port is in reset.
+credit comes at cycle 8 (RESET_CREDIT_CYCLE in ``pechora_pkg``). After a
+reset, no credit is granted and no result is sent until every register behind
+a port has left reset.
 The stream partners share ``rst_n``, so both sides clear their credits in the
 same cycle, and framing restarts with a configuration beat.
 
@@ -445,7 +457,10 @@ ASAP7 within 5% of the period or 30 ps).
      - Left inside the block (909 - 27 - budget)
    * - Stream inputs (``act_``, ``wgt_``)
      - 360 ps after the clock
-     - 522 ps for the wire to the port register and its setup
+     - 522 ps for the wire to the port register and its setup. ``act_valid``
+       and ``wgt_valid`` also end at the ingress lane gates' enables, whose
+       clock leads the port registers by the gated subtree's insertion delay,
+       so the wire and the gate's setup have that much less.
    * - Credit and result outputs
      - 410 ps before the clock
      - 472 ps for clock to output and the wire to the pin
@@ -535,8 +550,9 @@ share the limit:
      - 18.9 mV
 
 The strip carries 27 mW of memories (nine at 3 mW) and reads about 2.3% by
-hand estimate, while a tile drops about 0.2%. The top's sources are pad-sized
-points on the M9 straps.
+hand estimate, while a tile drops about 0.2%. The top's sources stand for the
+die's bumps on the M9 straps, in the pattern that the Pechora-MME integration
+notes require of the die (section Power).
 
 Power
 -----

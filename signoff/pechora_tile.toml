@@ -16,9 +16,10 @@ name = "shift"
 sdc = ["constraints/pechora_tile.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# The tile's ports face feeder and drain registers in the top's strip: inputs
-# arrive at 40% of the period after the mean register clock and outputs are
-# required 40% before the next edge, which leaves each top path 20% for wire.
+# The tile's ports face feeder and drain registers in the top's strip. Inputs
+# arrive 40% of the period after the mean register clock, and outputs are
+# required 40% of the period after it (output delay 60%), which leaves the top
+# 40% of the period for each input path and 60% for each output path.
 [[timing.port]]
 name = "*"
 modes = ["func"]
