@@ -338,7 +338,9 @@ of the ``last`` bit), so the data registers load only in the cycle of a beat.
 The gate needs its enable only before the rising edge at its clock pin, which
 leads the port registers by the insertion delay of the gated subtree. The
 ingress stands beside the pins, so these paths fit the input budget, and
-sign-off times them against it.
+sign-off times them against it. In run p33 the enables had +75.3 ps
+(``act_valid``) and +82.9 ps (``wgt_valid``) of setup slack at SS, read with
+the project's SDC on the sign-off netlist and parasitics.
 
 Flops are swapped to SDFH scan flops and stitched into chains by location in
 the project's scripts, two chains per tile and one in the top (17 at the top's
