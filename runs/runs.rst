@@ -531,6 +531,17 @@ sources it read.
      - 11,892 placed
      - 1,774 (cells)
      - `top_route`_
+   * - p33
+     - both
+     - ``make -j4 signoff`` at a913b74 from an empty build folder on a new machine, stopped after the views; sign-off and ``make checks`` then run by hand on its databases at fc05fac (documents only); ECO and trim print p32's figures; SIGNOFF PASS pechora_tile (27 checks) and, on a second run after an unfinished tile run was moved out of the sign-off folder, pechora_mme (30 checks); own checks pass (flat SS +6.7 ps, FF hold +6.3 ps, idle 7.45%, partial 37.78%)
+     - +6.7 (sign-off)
+     - 0
+     - +9.6 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 11,892 placed
+     - 1,774 (cells)
+     - `top_route`_
 
 .. _tile_synthesis: tile_synthesis.rst
 .. _tile_trial_route: tile_trial_route.rst

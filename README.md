@@ -14,7 +14,7 @@ credit-based streams on the north edge.
 
 The routed tile (139.6 x 69.8 um, runs t15 and t16): token row slices in red, orange,
 green and blue, the promotion unit in purple at the centre of the port edge,
-clock wires in white. The routed top (565.0 x 197.6 um, run p30,
+clock wires in white. The routed top (565.0 x 197.6 um, run p33,
 signal layers M2 to M7) is in `runs/top_routed.png`: the far row's buses cross the
 near row on M7 above the port windows.
 
@@ -34,7 +34,13 @@ at FF. From an empty build folder (run p31, a fresh clone), the tile's
 netlist, views and database and the top's routed and final databases
 came out byte-identical to p32's, and sign-off passed there at both
 levels. On p32's build, `signoff run --release` printed SIGNOFF PASS
-pechora_mme (30 checks). The top was built again from synthesis
+pechora_mme (30 checks). Run p33 rebuilt both levels from an empty build
+folder on a new machine (`make -j4 signoff` at a913b74, stopped once the
+views were written). Its ECO and trim printed p32's figures, and sign-off
+and `make checks`, run by hand on its databases at fc05fac, gave
+SIGNOFF PASS pechora_tile (27 checks) and SIGNOFF PASS pechora_mme (30
+checks, on a second run, `runs/top_route.rst`), with the same figures as
+p32, and every own check passed. The top was built again from synthesis
 in run p29 (commit 16466fc, 150 minutes) on tile views whose setup and
 hold at the data pins are tables of clock and data slew, measured with the
 OCV derates; the scalar views of earlier runs read 15 ps of setup and 9 ps
@@ -103,10 +109,6 @@ RTL changes.
   sign-off, since in a flat session the port budgets' reference register
   is chosen over the tiles' flops as well; it prints them without judging
   them.
-- Run p31, from an empty build folder, printed SIGNOFF PASS at both
-  levels in its clone, but the project's checks had not finished there
-  when this was written. Its routed and final databases are
-  byte-identical to p32's, where they passed.
 - The top's DRC ran on 228 of the die's 1,140 windows, as the command draws
   them.
 - The tile's control mutants miss the release bar by its own bench: the top
